@@ -152,13 +152,15 @@ set_output_delay {*}$scan_output_clock -max $scan_budget $scan_outputs
 set_output_delay {*}$scan_output_clock -min 0 $scan_outputs
 if {$sdc_mode eq "flow"} {
     # The flow leaves test_mode and scan_en free so that shift paths are built and repaired too.
-    set_input_delay -clock clk -max $scan_budget [get_ports scan_en]
-    set_input_delay -clock clk -min 0 [get_ports scan_en]
-    set_input_delay -clock clk 0 [get_ports test_mode]
-    # test_mode is a static pin that the TAP reads through a synchronizer
-    set_max_delay 889 -ignore_clock_latency -from [get_ports test_mode]
-    # No hold check on the static test pin
-    set_false_path -hold -from [get_ports test_mode]
+    set_input_delay -clock clk 0 [get_ports {test_mode scan_en}]
+    # test_mode is a static pin that the TAP reads through a synchronizer. scan_en is static too: it changes only
+    # between shift and capture, 4 ns after a rising edge of the 10 ns shift clocks, and settles before the next
+    # (Interface, Ports; Integration notes, Scan and TAP). Both are bounded to one core period from the pin, well
+    # inside the 6 ns that the shift timing leaves scan_en before the next edge.
+    set_max_delay 889 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+    # No hold check on the static test pins. A change of scan_en comes 4,000 ps after the edge, and the latest
+    # clock arrival at a flop or clock gate is under 400 ps at SS, so hold holds by more than 3.5 ns.
+    set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
 
 # SCAN FLOP DATA PINS IN SHIFT
