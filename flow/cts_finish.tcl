@@ -210,6 +210,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# SCAN ORDER
+# Each chain is ordered again by the trees' arrivals before hold repair (flow/scan_reorder.tcl).
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing_helper
