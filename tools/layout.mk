@@ -1,7 +1,7 @@
 # Clock tree, routing, finishing and the routed design's reports, by laypnr running OpenROAD-flow-scripts.
 # Included at the end of tools/tools.mk.
 
-CLOCK_TREE_SCRIPTS = flow/layout.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
+CLOCK_TREE_SCRIPTS = flow/layout.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl flow/scan_reorder.tcl
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 	$(call update_stamp,$(STAMPS)/place.sha $(CLOCK_TREE_SCRIPTS) $(CONSTRAINTS),$(PNR_EXE) -version)
