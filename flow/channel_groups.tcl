@@ -5,6 +5,10 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu 1.0]
+# Each fence reaches 6 um below the macro row, so that the drivers of the macros' inputs may stand at the channel's
+# mouth, and the buses that all channels share (write data, address, key copies) may run between channels in the
+# band rather than over the macros, where only M6 crosses.
+set mouth [ord::microns_to_dbu 6.0]
 
 proc is_register {inst} { string match {SDF*} [[$inst getMaster] getName] }
 
@@ -118,7 +122,7 @@ foreach macro $macros {
     # REGION
     set box [$macro getBBox]
     set region [odb::dbRegion_create $block channel_$index]
-    odb::dbBox_create $region [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] $east [$core yMax]
+    odb::dbBox_create $region [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $mouth}] $east [$core yMax]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region channel_$index]
     set count 0

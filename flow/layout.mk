@@ -1,8 +1,10 @@
 # CLOCK TREE
 # Flops and clock buffers are LVT. The skew bound keeps the port registers near the mean, and the sink slew
-# limit is the specification's clock slew, met at the slow corner.
+# limit is the specification's clock slew, met at the slow corner. Only the three root nets get the double-spaced
+# rule: the window's 25 gated trees start where their gates stand together, and double spacing on their upper
+# levels crowded the gcells there (runs record Global routing, second part).
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-	-root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_sink_slew 60 -load_ratio 0.45
+	-root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_sink_slew 60 -load_ratio 0.45 -apply_ndr root_only
 
 # The tree is built without timing repair. The hooks hang the macros on their own branch, read the constraints
 # again so that the port budgets follow the tree, and then repair.
