@@ -89,6 +89,11 @@ the block was closed with the drivers and loads given. The derivation is in the 
      - every mode
      - asynchronous, each into a two-flop synchronizer, bounded at 889 ps from the pin without hold
      - BUFx4, BUFx4
+   * - ``test_mode``, ``scan_en``
+     - between modes
+     - static; ``scan_en`` changes 4 ns after a rising edge of the shift clocks and settles before the next, and the
+       layout bounds both at 889 ps from the pin without hold
+     - BUFx2, BUFx2
 
 Reset and power-up
 ------------------

@@ -707,7 +707,9 @@ Test pins
 ---------
 
 In functional use ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` high the block accepts no request. With
-``scan_en`` high no macro is enabled. In scan shift every clock runs at 10 ns from one source, and each chain
+``scan_en`` high no macro is enabled. Both pins are static: ``test_mode`` changes only between modes, and ``scan_en``
+only between shift and capture, 4 ns after a rising edge of the shift clocks, settling before the next rising edge.
+The block asks no hold time of either. In scan shift every clock runs at 10 ns from one source, and each chain
 ``scan_in[i]`` to ``scan_out[i]`` shifts once a cycle; the chain lengths differ by at most one. The Test access
 notes and the description that ``make views`` writes give the chain order, the inversions and the clocks of each
 chain.

@@ -387,8 +387,11 @@ Scan
 Every flop, the TAP's included, is an SDFH scan flop. Its QN output makes the chains invert. There are 24 chains,
 ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most one. They are stitched in placement order after the
 first global placement, by a script on the database, and the RTL parameter ``SCAN_CHAIN_LENGTH`` that SCAN_CTRL reads
-back is checked against the stitched result. A DLLx1 lockup latch is inserted wherever a chain passes from one clock
-domain to another. The two falling-edge flops (``tap_tdo`` and ``tap_tdo_en``) stand at the head of a whole chain, fed
+back is checked against the stitched result. Once the clock tree is built, each chain is ordered again within
+windows of 512 of its flops: the next flop is the nearest one whose hop is predicted to meet hold at FF with the
+flow's margin, from the tree's early and late arrivals and the pessimism removed at the two flops' common clock
+point. The heads, ends, lengths and lockup latches stay as stitched. A DLLx1 lockup latch is inserted wherever a
+chain passes from one clock domain to another. The two falling-edge flops (``tap_tdo`` and ``tap_tdo_en``) stand at the head of a whole chain, fed
 straight from ``scan_in``, never after a lockup latch: a latch ahead of a falling-edge flop is open when that flop
 captures and gives no protection against skew. The stitch script checks both rules.
 
@@ -515,7 +518,10 @@ centre of the band, so that their read buses crossed the macro row and crowded t
 (its wrappers, the drivers of its macros' inputs, the read registers, the key copy, their clock gates and the logic
 fed only by these) are therefore fenced into the channel for global placement, and the chain channel gets a fence of
 its own, which keeps the maintenance read multiplexer in the band. The fences are found from the macros' nets and
-are released before legalization, so that later buffers may use the channels (runs record Global routing).
+are released before legalization, so that later buffers may use the channels (runs record Global routing). Each
+fence reaches 6 um below the macro row, so that the drivers of the macros' inputs may stand at the channel's mouth
+and the buses that every channel takes (write data, address, key) run between channels in the band, not over the
+macros, where M6 is the only horizontal layer.
 
 The same placement pulled the request inputs' port buffers a median of 75 um into the core, towards the hash key
 copies, and the timing views then lumped those wires at the chip's driver. Each input port's buffer is therefore
@@ -639,9 +645,13 @@ parasitics at SS and FF and repairs it again. On the same layout its extracted h
 to 4.6 ps above sign-off's, so it repairs hold to 10 + 5 = 15 ps. Its extracted setup at SS read 3 to 27 ps below
 sign-off's near every failing endpoint, so setup keeps a margin of 0 (runs record Post-route ECO).
 
-The clock tree is built with a skew bound of 30 ps and the macros on their own branch. Most hold buffers serve scan
-hops between registers on different clock gates, and a tighter skew bound did not reduce them (runs record Global
-routing).
+The clock tree is built with a skew bound of 30 ps and the macros on their own branch, and only the three clock
+roots get the double-spaced routing rule: the window's 25 gated trees start where their gates stand together, and
+double spacing on their upper levels crowded the band there. A scan hop between two gated trees sees the 5% derate
+on both clock paths below their common point, so in placement order most such hops needed hold buffers, and a
+tighter skew bound did not reduce them. The chains are therefore ordered again after the tree by its arrivals (Scan
+above), and ``scan_en``, which no mode times since each holds it constant, is bounded in the flow as the static pin
+it is, without a hold check (runs record Global routing, second part).
 
 Window depth
 ------------

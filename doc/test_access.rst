@@ -144,7 +144,8 @@ From the final netlist of commit caa13d8's layout:
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and all three clocks at 10 ns from one source, rising together.
 ``scan_in`` may change up to 4 ns after the rising edge and ``scan_out`` is valid from 6 ns until the next rising
 edge (40% of the period, as the Specification, section Budgets, gives for the tester pins). Every other input is
-free in shift.
+free in shift. Between shift and capture ``scan_en`` changes 4 ns after a rising edge and settles before the next
+one; the block asks no hold time of it.
 
 The skew between ``clk``, ``apb_pclk`` and ``tap_tck`` that shift tolerates is set by the lockup latches' hold.
 Its figure is not yet in the facts, so ``tolerated_skew_ps`` is ``null`` and the generator says so. It goes into
