@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Size the die from the synthesized netlist and write the floorplan script for the layout flow."""
+"""Size the die from the synthesized netlist and write the floorplan script for the layout flow. With --outline,
+the die, the core and the pins are those of a released outline (flow/outline.tcl), and the netlist must fit it."""
 
 import argparse
 import gzip
@@ -114,7 +115,51 @@ def plan(cells, macro_width, macro_height):
     }
 
 
-def tcl(floor, macro_width, macro_height):
+def read_outline(path):
+    text = path.read_text()
+    die = re.search(r"^set outline_die \{([\d.]+) ([\d.]+)\}", text, re.M)
+    core = re.search(r"^set outline_core \{([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\}", text, re.M)
+    pins = re.search(r"^(set outline_pins \{\n.*?^\})", text, re.M | re.S)
+    if not (die and core and pins):
+        raise SystemExit("%s: no die, core or pin list" % path)
+    return (0.0, 0.0, float(die.group(1)), float(die.group(2))), tuple(float(v) for v in core.groups()), pins.group(1)
+
+
+def plan_outline(cells, macro_width, macro_height, die, core):
+    """The plan of a released outline: the same macro row and channels as plan() derives, in the given core."""
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    tracks = (core[3] - PIN_BELOW_TOP - M4_OFFSET) / M4_PITCH
+    if abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6 or abs(tracks - round(tracks)) > 1e-6:
+        raise SystemExit("outline: the core's rows do not put the flipped macros' pins on M4 tracks")
+    channel = min(CHANNEL, (width - MACRO_COUNT * macro_width) / 5)
+    if channel < MIN_CHANNEL_ROW + 2 * HALO:
+        raise SystemExit("outline: channels of %.2f um are too narrow" % channel)
+    row_width = 5 * channel + MACRO_COUNT * macro_width
+    x = core[2] - row_width
+    macro_y = core[3] - macro_height
+    slots = []
+    for table in range(4):
+        slots.append(("u_table%d_way0" % table, x, FACING_EAST))
+        x += macro_width + channel
+        slots.append(("u_table%d_way1" % table, x, FACING_WEST))
+        x += macro_width
+    slots.append(("u_chain", x, FACING_EAST))
+    macros = MACRO_COUNT * macro_width * macro_height
+    return {
+        "cells": cells,
+        "macros": macros,
+        "die": die,
+        "core": core,
+        "macro_y": macro_y,
+        "slots": slots,
+        "leftover": (core[0], macro_y, core[2] - row_width, core[3]),
+        "utilization": (cells + macros) / (width * height),
+        "channel": channel,
+    }
+
+
+def tcl(floor, macro_width, macro_height, outline_pins=None):
     die = floor["die"]
     core = floor["core"]
     south = core[1]
@@ -165,6 +210,24 @@ def tcl(floor, macro_width, macro_height):
          % (die[1], die[3]))
     emit("}")
     emit("")
+    if outline_pins is not None:
+        emit("# PINS")
+        emit("# Every signal pin stays where the released outline has it (flow/outline.tcl). place_pin marks each one")
+        emit("# firm, so the pin placer of the placement stage leaves them.")
+        emit(outline_pins)
+        emit("set pinned 0")
+        emit("foreach {name layer centre size} $outline_pins {")
+        emit("    if {[$block findBTerm $name] eq \"NULL\"} { error \"outline pin $name is no port of the design\" }")
+        emit("    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size")
+        emit("    incr pinned")
+        emit("}")
+        emit("foreach bterm [$block getBTerms] {")
+        emit("    set net [$bterm getNet]")
+        emit("    if {$net ne \"NULL\" && [$net getSigType] ne \"SIGNAL\"} continue")
+        emit("    if {[$bterm getFirstPinPlacementStatus] ne \"FIRM\"} { error \"port [$bterm getName] has no pin in the outline\" }")
+        emit("}")
+        emit("puts \"outline: $pinned pins placed as released\"")
+        return "\n".join(lines) + "\n"
     emit("# PINS")
     emit("# Requests west and responses east, below the macros; clock and reset at the centre of the south edge,")
     emit("# APB west of them, then TAP and test pins, then scan to the east.")
@@ -183,6 +246,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("build", type=Path, help="folder for floorplan.tcl, floorplan.mk and floorplan.txt")
     parser.add_argument("--platform", type=Path, required=True)
+    parser.add_argument("--outline", type=Path, help="a released outline: die, core and pins")
     args = parser.parse_args()
 
     libraries = sorted((args.platform / "lib" / "NLDM").glob("asap7sc7p5t_*_SS_nldm_*.lib*"))
@@ -194,8 +258,15 @@ def main():
         raise SystemExit("no standard cells found in %s" % args.netlist)
 
     floor = plan(cells, macro_width, macro_height)
+    outline_pins = None
+    if args.outline:
+        # The netlist must still fit the outline at the specification's utilization.
+        die, core, outline_pins = read_outline(args.outline)
+        floor = plan_outline(cells, macro_width, macro_height, die, core)
+        if abs(floor["utilization"] - UTILIZATION) > 0.01:
+            raise SystemExit("outline: utilization %.4f, not %.2f" % (floor["utilization"], UTILIZATION))
     args.build.mkdir(parents=True, exist_ok=True)
-    (args.build / "floorplan.tcl").write_text(tcl(floor, macro_width, macro_height))
+    (args.build / "floorplan.tcl").write_text(tcl(floor, macro_width, macro_height, outline_pins))
     die = floor["die"]
     core = floor["core"]
     (args.build / "floorplan.mk").write_text(
