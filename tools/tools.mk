@@ -56,7 +56,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call update_stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(SYNTH_EXE) --version)
 
 $(STAMPS)/floorplan-plan.sha: $(NETLIST) FORCE
-	$(call update_stamp,$(NETLIST) flow/floorplan.py,echo '$(PLATFORM_DIR)')
+	$(call update_stamp,$(NETLIST) flow/floorplan.py flow/outline.tcl,echo '$(PLATFORM_DIR)')
 
 $(STAMPS)/floorplan.sha: $(BUILD)/floorplan.tcl FORCE
 	$(call update_stamp,$(NETLIST) $(BUILD)/floorplan.tcl $(BUILD)/floorplan.mk $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
@@ -78,8 +78,9 @@ $(NETLIST): $(STAMPS)/synth.sha
 synth: $(NETLIST)
 
 # FLOORPLAN SIZE
+# The die, core and pins are release 1.0's (flow/outline.tcl); the netlist is checked to fit them.
 $(BUILD)/floorplan.tcl: $(STAMPS)/floorplan-plan.sha
-	$(PYTHON) flow/floorplan.py $(NETLIST) $(BUILD) --platform $(PLATFORM_DIR)
+	$(PYTHON) flow/floorplan.py $(NETLIST) $(BUILD) --platform $(PLATFORM_DIR) --outline flow/outline.tcl
 
 floorplan-plan: $(BUILD)/floorplan.tcl
 
