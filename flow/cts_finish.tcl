@@ -46,14 +46,20 @@ foreach clock {clk apb_pclk tap_tck} {
 
 # PORT BUFFERS
 # Every other port that switches meets a buffer first. Placement buffers the ports, but the scan stitch joins
-# scan_in pins to chain heads afterwards, and repair may take a port's buffer away.
+# scan_in pins to chain heads afterwards, and repair may take a port's buffer away. An input whose buffer stands
+# more than 10 um from its pin gets one beside it too: the timing views lump a port's wire at the chip's driver.
+set port_reach [ord::microns_to_dbu 10.0]
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$port getName] in {clk apb_pclk tap_tck}} continue
     set bare 0
+    set pin_box [$port getBBox]
     foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { set bare 1 }
+        lassign [$inst getLocation] x y
+        if {[$port getIoType] eq "INPUT" && abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) > $port_reach} { set bare 1 }
     }
     if {!$bare || ![llength [$net getITerms]]} continue
     set box [$port getBBox]
@@ -69,6 +75,7 @@ foreach port [$block getBTerms] {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
+        $net setDoNotTouch 1
     } else {
         foreach iterm [$net getITerms] {
             $iterm disconnect
