@@ -265,8 +265,8 @@ Found in closure and hand-off
        logic band, so their read buses crossed the macro row and global routing needed all its extra passes around
        the window.
      - medium
-     - Each channel's own cells are fenced into it for global placement. 1,137 tracks of overflow are left in two
-       clusters of window entry registers, which detailed routing clears.
+     - Each channel's own cells are fenced into it for global placement. 1,137 tracks of overflow were left in two
+       clusters of window entry registers, which detailed routing clears; rows L6 and L7 took them to 20 tracks, over the macros.
      - runs record Global routing, router violations in sign-off ``routing``
    * - L2
      - Hold was repaired to 10 ps on estimated wires, and the routed layouts kept 0.3 ps and 5.4 ps at FF.
@@ -293,3 +293,35 @@ Found in closure and hand-off
      - low
      - None: the algorithm is the specification's. The bench plants coupling between words, which it detects.
      - ``tests/cases/bist_fault_missed.args`` (the missed case, kept as a failing input)
+   * - L6
+     - 4,992 of the 5,985 hold buffers that the tree stage inserted served scan hops. Chains followed placement, so
+       most hops joined registers of different clock gates, where the derate below the trees' common point outweighs
+       a lightly loaded QN, and the buffers crowded the window slices that global routing could not clear.
+     - medium
+     - After the tree, each chain is ordered again within windows of 512 flops by predicted hold slack; the tree
+       stage then inserts 889 hold buffers, and global routing ends with 20 tracks of overflow.
+     - runs record Global routing, second part; scan flush of the final netlist; sign-off ``slack``
+   * - L7
+     - The flow timed ``scan_en`` against ``clk`` with a minimum delay of 0, although the interface gives it as a
+       static pin and every sign-off mode holds it constant, so hold repair delayed it at every scan flop and clock
+       gate.
+     - low
+     - The flow bounds it at 889 ps from the pin without a hold check, as it does ``test_mode``, and the interface
+       and integration notes say when it may change.
+     - runs record Global routing, second part
+   * - L8
+     - Pins were placed after the first global placement, so any change of placement moved them: 267 of the 297
+       pins moved between release 1.0 and the first layout of rows L6 and L7, and the die grew 0.054 um wider with
+       the netlist.
+     - medium
+     - The die, the core and every pin are held at release 1.0's (``flow/outline.tcl``); the floorplan stops on a
+       port without a pin there, and the rebuilt LEF equals release 1.0's.
+     - sign-off ``rebuilt`` (the committed LEF equals the built one)
+   * - L9
+     - Placement's repair buffered the long scan input nets, so the tree stage, which buffered only bare ports, left
+       their first cells up to 93 um from the pins, and the timing view of ``scan_in[11]`` lumped that wire at the
+       chip's driver, 5.1 to 5.6 ps off the block.
+     - low
+     - Every input whose first cell stands over 10 um from its pin gets a buffer beside it, and its net is kept
+       from repair.
+     - ``make check-timing-model``

@@ -457,6 +457,10 @@ estimate because of the scan flops, the key copies and the per-channel registers
 245.70 x 166.32 um and the die to 252.72 x 168.48 um, 52.0% at the floorplan (runs record First whole sign-off). The
 macro row below is drawn for the planned 236 um core; the wider core only moves the row and widens the strip.
 
+Since release 1.0 the die, the core and every pin are held where that release put them (``flow/outline.tcl``,
+generated from its LEF). The script then places the macro row in that core as before and checks that the netlist
+still fills it to 52% within one point; a netlist that no longer fits stops the flow.
+
 Macro row
 ~~~~~~~~~
 
@@ -552,7 +556,9 @@ Pins
      - ``clk``, ``rst_n`` at the centre; APB, TAP, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 140
 
-West and east pins are on M4 and south pins on M5.
+West and east pins are on M4 and south pins on M5. Their order within each range was chosen by the pin placer for
+release 1.0's placement, and every later layout keeps those positions, so that the chip's view of the block does not
+move between releases.
 
 Routing layers
 ~~~~~~~~~~~~~~

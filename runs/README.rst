@@ -170,3 +170,12 @@ stage. The record of each run is the ``.rst`` file of its name.
      - 1,438 tracks after 11 extra passes
      - 0 router, 0 deck markers judged
      - 10,391
+   * - r18_global_route_second
+     - d19bc9a
+     - GDS, views and whole sign-off with the scan reorder, in release 1.0's outline, SIGNOFF PASS
+     - +38.4
+     - 0
+     - +13.5
+     - 20 tracks after 6 extra passes
+     - 0 router, 0 deck markers judged
+     - 9,608
