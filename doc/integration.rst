@@ -11,8 +11,11 @@ Status
 ------
 
 Release 1.0 is the layout of commit f68fc62. Its release sign-off, run from a clean checkout, ended SIGNOFF PASS and
-the project's own final checks passed (runs record Release sign-off). The hand-off views below are built from that
-layout by ``make views``, and two clean builds give the same files.
+the project's own final checks passed (runs record Release sign-off). The layout of commit d19bc9a follows it: the
+die, the core, every pin and so the LEF are release 1.0's, while the scan chains are ordered again after the clock
+tree, so the chain order in the test access description, the netlist, the SPEF and the timing models are new. Its
+whole sign-off ended SIGNOFF PASS (runs record Global routing, second part). The hand-off views below are built from
+the layout by ``make views``, and two clean builds give the same files.
 
 Ports and clocks
 ----------------
@@ -170,14 +173,14 @@ Two checks hold the views to the block. ``make check-timing-model`` times each L
 wrapper with the block's port budgets and compares every port's setup, hold and clock-to-output with the flat
 timing of the routed block at that corner. ``make check-views-sdc`` reads each written SDC back into a fresh timer
 with the netlist and SPEF and fails on any warning. The differences and their causes are in the runs records
-Hand-off views and Release sign-off. Three points matter for the chip.
+Hand-off views, Release sign-off and Global routing, second part. Three points matter for the chip.
 
 - The models' setup and hold arcs carry the constraints' 5% derates, but their clock-to-output arcs are nominal.
   The chip's own cell derates must therefore reach the block's instance, or the ``clk`` outputs read about 25 to
   30 ps early at the slow corner.
 - Each input port drives one buffer or inverter placed beside its pin, so a port's load is one cell input. The
-  models ask for up to 16 ps more hold than the block needs on ``req_key[58]`` and 13 ps more on ``tap_tms`` at
-  the slow corner, which errs on the safe side.
+  models ask for up to 6 ps more hold than the block needs on ``req_valid`` at the slow corner, which errs on the
+  safe side.
 - In shift, the kit's clock-gate cell has a clock arc that holds only with its test enable low, and a timer that
   keeps that condition leaves every register behind a clock gate unclocked. The chip's timing of shift needs a
   run-time copy of the cell's Liberty without the condition, as ``tools/views.mk`` makes for the read-back check.
@@ -258,9 +261,9 @@ crosses clocks. It runs from the two falling-edge TAP flops through the other ``
 ``apb_pclk`` flops and a second lockup latch into the ``clk`` flops. Each latch is transparent while its launching
 clock is low, so these two crossings tolerate about 4.5 ns of skew either way at the 10 ns shift period. The bound
 is set at the head of chain 0, where ``scan_in[0]``, timed against ``clk`` at 40% of the period, is sampled on the
-falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 735 ps at FF and 755 ps at SS. The other
+falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 725 ps at FF and 741 ps at SS. The other
 23 chains are clocked by ``clk`` alone. Outside shift the clocks are asynchronous and have no skew bound. The
-figures are those of the runs record Timing margins.
+figures are those of the runs record Global routing, second part, on the layout of commit d19bc9a.
 
 Known limits
 ------------

@@ -281,6 +281,12 @@ scan flops, 50 clock gates, 0 faults), the scan flush and the TAP and APB BIST f
 the four-state reset, the floorplan (aspect 1.5000, 51.97%), the final targets (SLVT 3.6%, no signal wire in the
 M7 bands, longest chain 530), the SDC read-back and the timing models.
 
+``make timing-excerpt`` on the same build, with sign-off's parasitics, gives the shift crossings of chain 0: at its
+head, where ``scan_in[0]`` is sampled on the falling edge of ``tap_tck``, setup slack is +724.6 ps at FF and
++741.4 ps at SS (+730.6 and +752.8 before), so ``tap_tck`` may lead ``clk`` by that much and the tolerated skew of
+the test clocks stays 0.7 ns. Through the two lockup latches, setup and hold slack are +4,579 ps or more, and the
+hold into the first latch is +17.5 ps at FF.
+
 Open
 ----
 
