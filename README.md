@@ -8,66 +8,74 @@ the requests behind them. APB carries configuration, hash seeds, counters and in
 memory BIST serve production test. The block is implemented flat in ASAP7 at 1.125 GHz with full scan and clock
 gating.
 
-![cells of the routed layout of commit f68fc62: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
+![cells of the routed layout of commit d19bc9a: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off of commit f68fc62, which ended **SIGNOFF PASS** and wrote `runs/signoff.csv`,
-and the release sign-off of commit 5c3fca7 (`make signoff` from a clean checkout) gave the same layout and figures
-(record `runs/r17_release_signoff.rst`), unless the row says otherwise. Slack and power through the
-SRAM macros rest on their typical-only timing model and are estimates.
+Figures come from the whole sign-off of commit d19bc9a with `--record`, which ended **SIGNOFF PASS** and wrote
+`runs/signoff.csv` (record `runs/r18_global_route_second.rst`), and from the project's final checks on the same
+build, unless the row says otherwise. Slack and power through the SRAM macros rest on their typical-only timing model
+and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +34.1 ps (worst of all modes) | sign-off `slack` |
-| hold at FF and SS, every mode | >= 0 | +11.5 ps (FF) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +38.4 ps (worst of all modes) | sign-off `slack` |
+| hold at FF and SS, every mode | >= 0 | +13.5 ps (FF) | sign-off `slack` |
 | throughput, one learn per 16 lookups | >= 900 per mille | 941 | bench `+test=workload` |
 | lookup rate | 1000 per mille | 1000 | bench `+test=lookup_rate` |
 | main-table hit latency | <= 7 cycles | 7 (every hit) | bench `+test=latency` |
 | chain step | <= 2 cycles | 2 | bench `+test=chain` |
 | BIST, March C- on nine macros | pass within 20,000 cycles, on the final netlist | 5,410 cycles; passes in gate simulation of both netlists, and six planted faults give exactly their macros' fail bits | bench `+test=bist`, `+test=bist_fault`, sign-off `gatesim` |
-| static IR drop at the workload's power | <= 2.4% per rail | 1.40% VDD, 1.45% VSS (20 um bump pads assumed) | sign-off `ir` |
-| SLVT share | <= 35% of cells | 5.9% | `make check-final-targets` |
-| outline | 1.5:1 at 52% starting utilization, die at most 42,600 um2 | 1.500, 52.0%, 42,578 um2 | `make check-floorplan`, sign-off `goals` |
+| static IR drop at the workload's power | <= 2.4% per rail | 1.38% VDD, 1.32% VSS (20 um bump pads assumed) | sign-off `ir` |
+| SLVT share | <= 35% of cells | 3.6% | `make check-final-targets` |
+| outline | 1.5:1 at 52% starting utilization, die at most 42,600 um2 | 1.500, 52.0%, 42,578 um2; die, core and pins held at release 1.0's | `make check-floorplan`, sign-off `goals` |
 | scan | 24 chains within one flop | 529 to 530 flops, 2 lockup latches | `make scan-check-final` |
 | routing | M1 to M7, a third of M7 reserved | no signal wire in the 9 bands (84.2 um of 252.7 um) | `make check-final-targets` |
-| cells | about 46,000 | 47,658 after synthesis, 64,164 placed | sign-off `size`, `placement` |
+| global routing | no overflow | 20 tracks over the adjusted capacity after 6 of 30 extra passes, all on M6 over the macros (1,438 after 11 on release 1.0) | layout log, `runs/r18_global_route_second.rst` |
+| cells | about 46,000 | 47,605 after synthesis, 56,936 placed | sign-off `size`, `placement` |
 | coverage | 90% lines and branches | 99.2%, 98.6% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| power at the workload | | 83.0, 56.7 of it in the macros mW | sign-off `power` |
+| power at the workload | | 80.4, 56.6 of it in the macros mW | sign-off `power` |
 
 ## Status
 
 Closed:
 
-- The design is **signed off and released as 1.0**: the release sign-off of commit 5c3fca7, run by `make signoff`
-  from a clean checkout, ended SIGNOFF PASS with 31 checks passed, all 19 faults of `signoff/montbard_ft.toml`
-  caught and every figure within 2% of `runs/signoff.csv`, and the project's own final checks passed on the same
-  build. Later commits change documents and records only.
-- CI (`make ci`) passes all 16 steps on a clean clone of commit 7caee3c in about 22 minutes, the layout, the views
-  and their checks included.
+- Release 1.0 (the layout of commit f68fc62) was signed off by the release sign-off of commit 5c3fca7. The layout of
+  commit d19bc9a follows it with the same die, core and pins (its LEF equals release 1.0's byte for byte), the scan
+  chains reordered after the clock tree, and 7,228 fewer placed cells; its whole sign-off with `--record` ended
+  SIGNOFF PASS with 30 checks passed, and the project's final checks passed on the same build
+  (`runs/r18_global_route_second.rst`).
+- CI (`make ci`) passed all 16 steps on a clean clone of commit 7caee3c (release 1.0's flow); it runs again on every
+  landing.
 - The layout is repeatable: two clean builds give the same final DEF, netlist, views and reports byte for byte
-  (`runs/r09_repeatable_layout.rst`, `runs/r17_release_signoff.rst`).
+  (`runs/r09_repeatable_layout.rst`, `runs/r17_release_signoff.rst`), and a build at six threads from placement on
+  gave the same final DEF as one at eight (`runs/r18_global_route_second.rst`).
 - A post-route ECO on extracted parasitics repairs hold to 15 ps at both corners on every build
   (`runs/r11_post_route_eco.rst`).
 - The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for four modes and the
   test access description) come from `make views`. The LEF and Liberty views are committed in `views/` and held to
-  the rebuilt ones by sign-off.
+  the rebuilt ones by sign-off. The timing models match the flat block within 5 ps at every port and corner.
+- The die, core and pins are held at release 1.0's by `flow/outline.tcl`, generated from its LEF.
 - RTL freeze is at commit ffd74a8. Later RTL changes need a reason from a report, a review or a failing test.
 - `signoff/pending` is empty and therefore absent.
 
 Open and known limits:
 
-- Global routing ends with 1,438 tracks of overflow after 11 of its 30 extra passes (18,001 after all 30
-  before the channel fences), in two clusters of window entry registers that detailed routing clears with no
-  violation. The hold buffers of scan hops between the 25 entries' clock gates crowd them, and neither the hold
-  margin nor a tighter tree skew reduced them (`runs/r10_global_route.rst`).
+- Global routing ends with 20 tracks over the adjusted capacity on 19 gcell edges, all on M6 over the macros, after
+  6 of its 30 extra passes (1,438 after 11 on release 1.0, 18,001 after all 30 before the channel fences); detailed
+  routing routes them with no violation. The scan reorder, the static `scan_en`, the channel mouths and the
+  root-only clock rule removed the window's crowding; what is left are buses shared by two channels that cross a
+  macro where its grid's via stacks leave M6 one track, and the count moves with placement (6 to 29 tracks on the
+  builds tried) (`runs/r18_global_route_second.rst`).
 - The bump map and its 20 um pad are assumed; a different package plan needs `scripts/bump_sources.py` again.
 - Three mutants survive; each is argued in the review table (rows M1 to M3). March C- with one data background
   misses a coupling fault between two bits of one word (row L5).
 - Current density in the grid is not checked by sign-off or by the project.
-- The timing models differ from the flat block by more than 5 ps on three pins, each explained, and always on the
-  pessimistic side (`scripts/timing_model_differences.tsv`).
+- The ECO repairs hold to 15 ps on its own extraction, and sign-off reads 13.5 ps at FF on the same layout (8.4 ps
+  on an earlier build of this series, on a scan input's chain of hold buffers); the gap is not traced.
+- The test access description's chain order changed with the reorder; a chip that kept release 1.0's patterns needs
+  them regenerated from the new description.
 
 ## Project checks
 
