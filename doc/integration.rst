@@ -14,7 +14,9 @@ Release 1.0 is the layout of commit f68fc62. Its release sign-off, run from a cl
 the project's own final checks passed (runs record Release sign-off). The layout of commit d19bc9a follows it: the
 die, the core, every pin and so the LEF are release 1.0's, while the scan chains are ordered again after the clock
 tree, so the chain order in the test access description, the netlist, the SPEF and the timing models are new. Its
-whole sign-off ended SIGNOFF PASS (runs record Global routing, second part). The hand-off views below are built from
+whole sign-off ended SIGNOFF PASS (runs record Global routing, second part), and it is released as 1.1: the
+release sign-off of commit 3970352, run from a clean checkout, ended SIGNOFF PASS with every fault caught, and the
+project's final checks passed. The hand-off views below are built from
 the layout by ``make views``, and two clean builds give the same files.
 
 Ports and clocks

@@ -287,6 +287,20 @@ head, where ``scan_in[0]`` is sampled on the falling edge of ``tap_tck``, setup 
 the test clocks stays 0.7 ns. Through the two lockup latches, setup and hold slack are +4,579 ps or more, and the
 hold into the first latch is +17.5 ps at FF.
 
+Release sign-off
+----------------
+
+``make signoff`` in a clean clone of commit 3970352, with the lock beside it, took 23 minutes and ended::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  faults       19 of 19 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS montbard_ft: 31 passed; not applicable: frozen, antenna, levels
+
+and every final check passed (shift exceptions, scan flush, TAP and APB BIST, four-state reset, floorplan, final
+targets, SDC read-back, timing models at three corners with no explained difference). Its final DEF
+(8cfa172fae28) equals that of the recorded build.
+
 Open
 ----
 

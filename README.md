@@ -14,7 +14,8 @@ gating.
 
 Figures come from the whole sign-off of commit d19bc9a with `--record`, which ended **SIGNOFF PASS** and wrote
 `runs/signoff.csv` (record `runs/r18_global_route_second.rst`), and from the project's final checks on the same
-build, unless the row says otherwise. Slack and power through the SRAM macros rest on their typical-only timing model
+build, unless the row says otherwise; the release sign-off of commit 3970352 from a clean checkout built the same
+final DEF and held every recorded figure within 2%. Slack and power through the SRAM macros rest on their typical-only timing model
 and are estimates.
 
 | target | specification | measured | source |
@@ -41,11 +42,14 @@ and are estimates.
 
 Closed:
 
-- Release 1.0 (the layout of commit f68fc62) was signed off by the release sign-off of commit 5c3fca7. The layout of
-  commit d19bc9a follows it with the same die, core and pins (its LEF equals release 1.0's byte for byte), the scan
-  chains reordered after the clock tree, and 7,228 fewer placed cells; its whole sign-off with `--record` ended
-  SIGNOFF PASS with 30 checks passed, and the project's final checks passed on the same build
-  (`runs/r18_global_route_second.rst`).
+- The design is **signed off and released as 1.1**: the release sign-off of commit 3970352, run by `make signoff`
+  from a clean checkout, ended SIGNOFF PASS with 31 checks passed, all 19 faults of `signoff/montbard_ft.toml`
+  caught and every figure within 2% of `runs/signoff.csv`, and the project's own final checks passed on the same
+  build, whose final DEF equals that of the recorded run of d19bc9a. Later commits change documents only.
+- Release 1.1 keeps release 1.0's die, core and pins (its LEF equals release 1.0's byte for byte), reorders the scan
+  chains after the clock tree and has 7,228 fewer placed cells; the netlist, SPEF, timing models and the chain order
+  of the test access description are new (`runs/r18_global_route_second.rst`). Release 1.0 was the layout of commit
+  f68fc62, signed off by the release sign-off of commit 5c3fca7.
 - CI (`make ci`) passed all 16 steps on a clean clone of commit 7caee3c (release 1.0's flow); it runs again on every
   landing.
 - The layout is repeatable: two clean builds give the same final DEF, netlist, views and reports byte for byte
