@@ -50,8 +50,8 @@ Closed:
   chains after the clock tree and has 7,228 fewer placed cells; the netlist, SPEF, timing models and the chain order
   of the test access description are new (`runs/r18_global_route_second.rst`). Release 1.0 was the layout of commit
   f68fc62, signed off by the release sign-off of commit 5c3fca7.
-- CI (`make ci`) passed all 16 steps on a clean clone of commit 7caee3c (release 1.0's flow); it runs again on every
-  landing.
+- CI (`.ci/run`, which calls `make ci`) passes all 16 steps on a clean clone of commit 3970352 with an empty HOME in
+  about 14 minutes, the layout, the views and their checks included.
 - The layout is repeatable: two clean builds give the same final DEF, netlist, views and reports byte for byte
   (`runs/r09_repeatable_layout.rst`, `runs/r17_release_signoff.rst`), and a build at six threads from placement on
   gave the same final DEF as one at eight (`runs/r18_global_route_second.rst`).
