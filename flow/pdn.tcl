@@ -35,6 +35,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x128
 # Once the core's M5 straps are wide, a via array onto the macro pins gets an M4 pad as high as the pin,
 # which breaks rule M4.W.3 in a GDS that has no macro layout. A single cut keeps the kit's own small pad.
 add_pdn_connect -grid macros -layers {M4 M5} -max_columns 1
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# Over a macro M6 is the only horizontal signal layer, and each stack's M6 pad closes every track it spans. The
+# straps are as wide as the core's, so that a stack has three columns of cuts, and the stacks are held to two rows:
+# M6 pads 0.13 um high instead of 0.60 um, with six cuts a layer instead of eight.
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
