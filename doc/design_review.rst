@@ -325,3 +325,11 @@ Found in closure and hand-off
      - Every input whose first cell stands over 10 um from its pin gets a buffer beside it, and its net is kept
        from repair.
      - ``make check-timing-model``
+   * - L10
+     - The macro grid's stacks from M5 to M8 had eight rows of cuts on 120 nm straps, so their M6 pads stood 0.60 um
+       high in a row every 4 um over each macro, and over a macro M6 is the only layer that crosses from channel to
+       channel. Global routing ended with 20 tracks of overflow, 17 of its 19 edges in those rows.
+     - medium
+     - The macros' M5 straps are 216 nm wide and their stacks hold two rows of three cuts; the pads are 0.13 um high,
+       global routing ends with no overflow after 4 extra passes, and the static drop fell.
+     - runs record Global routing, third part; layout log; sign-off ``ir``

@@ -580,8 +580,13 @@ M9 is thin (0.4 ohm a square), so the current of a bump must spread over several
 straps 25 um apart, fed at one point a bump, the first whole sign-off read 21.6% of drop. The mesh now has 2 um
 straps, the widest the rules allow, every 8 um for each net, so that a 20 um pad covers two or three straps of its
 net, and the core's M5 straps are 216 nm wide so that each stack of vias up to M8 has three columns of cuts. Every
-stack is held to eight rows, which keeps its M6 pad within the 640 nm maximum width and each V7 enclosed by its M7
-pad. The drop then read 1.69% on VDD and 1.90% on VSS (runs record Power grid).
+stack in the core is held to eight rows, which keeps its M6 pad within the 640 nm maximum width and each V7 enclosed
+by its M7 pad. The drop then read 1.69% on VDD and 1.90% on VSS (runs record Power grid).
+
+Over a macro M6 is the only layer on which signals cross from one channel to the next. The macros' own M5 straps
+are 216 nm wide as well, and their stacks up to M8 are held to two rows of cuts (six cuts a via layer), so that each
+M6 pad is 0.13 um high and a row of pads closes about four M6 tracks instead of ten. With eight rows on 120 nm straps,
+global routing ended with overflow at those rows (runs record Global routing, third part).
 
 The specification's static drop is 3% per rail at 1.25 times peak power. The workload run, back-to-back lookups on
 distinct keys with a learn every 16th request, is the peak case, with 3 mW counted for each macro. Its drop at the

@@ -179,3 +179,12 @@ stage. The record of each run is the ``.rst`` file of its name.
      - 20 tracks after 6 extra passes
      - 0 router, 0 deck markers judged
      - 9,608
+   * - r19_global_route_third
+     - 2b034ba
+     - GDS, views and whole sign-off with the macro grid's two-row via stacks, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +14.3
+     - none after 4 extra passes
+     - 0 router, 0 deck markers judged
+     - 9,599

@@ -8,44 +8,49 @@ the requests behind them. APB carries configuration, hash seeds, counters and in
 memory BIST serve production test. The block is implemented flat in ASAP7 at 1.125 GHz with full scan and clock
 gating.
 
-![cells of the routed layout of commit d19bc9a: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
+![cells of the routed layout of commit 2b034ba: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off of commit d19bc9a with `--record`, which ended **SIGNOFF PASS** and wrote
-`runs/signoff.csv` (record `runs/r18_global_route_second.rst`), and from the project's final checks on the same
-build, unless the row says otherwise; the release sign-off of commit 3970352 from a clean checkout built the same
-final DEF and held every recorded figure within 2%. Slack and power through the SRAM macros rest on their typical-only timing model
-and are estimates.
+Figures come from the whole sign-off of commit 2b034ba with `--record`, which ended **SIGNOFF PASS** and wrote
+`runs/signoff.csv` (record `runs/r19_global_route_third.rst`), and from the project's final checks on the same
+build, unless the row says otherwise. This layout has not yet had a release sign-off from a clean checkout; release
+1.1 (below) is the layout before it. Slack and power through the SRAM macros rest on their typical-only timing
+model and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +38.4 ps (worst of all modes) | sign-off `slack` |
-| hold at FF and SS, every mode | >= 0 | +13.5 ps (FF) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +38.6 ps (worst of all modes) | sign-off `slack` |
+| hold at FF and SS, every mode | >= 0 | +14.3 ps (FF) | sign-off `slack` |
 | throughput, one learn per 16 lookups | >= 900 per mille | 941 | bench `+test=workload` |
 | lookup rate | 1000 per mille | 1000 | bench `+test=lookup_rate` |
 | main-table hit latency | <= 7 cycles | 7 (every hit) | bench `+test=latency` |
 | chain step | <= 2 cycles | 2 | bench `+test=chain` |
 | BIST, March C- on nine macros | pass within 20,000 cycles, on the final netlist | 5,410 cycles; passes in gate simulation of both netlists, and six planted faults give exactly their macros' fail bits | bench `+test=bist`, `+test=bist_fault`, sign-off `gatesim` |
-| static IR drop at the workload's power | <= 2.4% per rail | 1.38% VDD, 1.32% VSS (20 um bump pads assumed) | sign-off `ir` |
-| SLVT share | <= 35% of cells | 3.6% | `make check-final-targets` |
+| static IR drop at the workload's power | <= 2.4% per rail | 1.30% VDD, 1.24% VSS (20 um bump pads assumed) | sign-off `ir` |
+| SLVT share | <= 35% of cells | 4.2% | `make check-final-targets` |
 | outline | 1.5:1 at 52% starting utilization, die at most 42,600 um2 | 1.500, 52.0%, 42,578 um2; die, core and pins held at release 1.0's | `make check-floorplan`, sign-off `goals` |
 | scan | 24 chains within one flop | 529 to 530 flops, 2 lockup latches | `make scan-check-final` |
 | routing | M1 to M7, a third of M7 reserved | no signal wire in the 9 bands (84.2 um of 252.7 um) | `make check-final-targets` |
-| global routing | no overflow | 20 tracks over the adjusted capacity after 6 of 30 extra passes, all on M6 over the macros (1,438 after 11 on release 1.0) | layout log, `runs/r18_global_route_second.rst` |
-| cells | about 46,000 | 47,605 after synthesis, 56,936 placed | sign-off `size`, `placement` |
+| global routing | no overflow | none, after 4 of 30 extra passes (20 tracks after 6 on release 1.1, 1,438 after 11 on release 1.0, all 30 used on the first signed-off layout) | layout log, `runs/r19_global_route_third.rst` |
+| cells | about 46,000 | 47,605 after synthesis, 56,912 placed | sign-off `size`, `placement` |
 | coverage | 90% lines and branches | 99.2%, 98.6% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| power at the workload | | 80.4, 56.6 of it in the macros mW | sign-off `power` |
+| power at the workload | | 80.2, 56.6 of it in the macros mW | sign-off `power` |
 
 ## Status
 
 Closed:
 
-- The design is **signed off and released as 1.1**: the release sign-off of commit 3970352, run by `make signoff`
-  from a clean checkout, ended SIGNOFF PASS with 31 checks passed, all 19 faults of `signoff/montbard_ft.toml`
-  caught and every figure within 2% of `runs/signoff.csv`, and the project's own final checks passed on the same
-  build, whose final DEF equals that of the recorded run of d19bc9a. Later commits change documents only.
+- Global routing ends with **no overflow**, after 4 of its 30 extra passes (`runs/r19_global_route_third.rst`). The
+  macro grid's via stacks had closed M6, the only layer that crosses a macro row, in a row every 4 um over each
+  macro; they now hold two rows of three cuts on 216 nm straps, and the static drop fell with them.
+- The layout of commit 2b034ba is **signed off**: its whole sign-off with `--record` ended SIGNOFF PASS with 30
+  checks passed, and the project's own final checks passed on the same build. Its release sign-off from a clean
+  checkout has not been run yet.
+- The design was **released as 1.1**: the release sign-off of commit 3970352, run by `make signoff` from a clean
+  checkout, ended SIGNOFF PASS with 31 checks passed, all 19 faults of `signoff/montbard_ft.toml` caught and every
+  figure within 2% of the record of that time, and the project's own final checks passed on the same build.
 - Release 1.1 keeps release 1.0's die, core and pins (its LEF equals release 1.0's byte for byte), reorders the scan
   chains after the clock tree and has 7,228 fewer placed cells; the netlist, SPEF, timing models and the chain order
   of the test access description are new (`runs/r18_global_route_second.rst`). Release 1.0 was the layout of commit
@@ -66,18 +71,15 @@ Closed:
 
 Open and known limits:
 
-- Global routing ends with 20 tracks over the adjusted capacity on 19 gcell edges, all on M6 over the macros, after
-  6 of its 30 extra passes (1,438 after 11 on release 1.0, 18,001 after all 30 before the channel fences); detailed
-  routing routes them with no violation. The scan reorder, the static `scan_en`, the channel mouths and the
-  root-only clock rule removed the window's crowding; what is left are buses shared by two channels that cross a
-  macro where its grid's via stacks leave M6 one track, and the count moves with placement (6 to 29 tracks on the
-  builds tried) (`runs/r18_global_route_second.rst`).
 - The bump map and its 20 um pad are assumed; a different package plan needs `scripts/bump_sources.py` again.
 - Three mutants survive; each is argued in the review table (rows M1 to M3). March C- with one data background
   misses a coupling fault between two bits of one word (row L5).
-- Current density in the grid is not checked by sign-off or by the project.
-- The ECO repairs hold to 15 ps on its own extraction, and sign-off reads 13.5 ps at FF on the same layout (8.4 ps
-  on an earlier build of this series, on a scan input's chain of hold buffers); the gap is not traced.
+- Current density in the grid is not checked by sign-off or by the project. The stacks over the macros carry their
+  supply through six cuts a via layer (eight before `runs/r19_global_route_third.rst`).
+- The ECO repairs hold to 15 ps on its own extraction, and sign-off reads 14.3 ps at FF on the same layout (13.5 ps
+  on release 1.1). The ECO extracts with the layout tool, whose parasitics carry 8.4% more net capacitance than
+  sign-off's (154.9 pF against 143.0 pF on this layout), so its hold reads high: on the worst path at FF the data
+  arrives 1.6 ps later than in sign-off.
 - The test access description's chain order changed with the reorder; a chip that kept release 1.0's patterns needs
   them regenerated from the new description.
 
