@@ -9,7 +9,7 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 # CLOCK TREE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(FLOW) clean_cts
-	$(FLOW) cts
+	$(FLOW) $(call flow_from,3_place.odb 3_place.sdc) cts
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -21,10 +21,10 @@ $(STAMPS)/global-route.sha: $(RESULTS)/4_cts.odb FORCE
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route.sha
 	$(FLOW) clean_route
-	$(FLOW) grt
+	$(FLOW) $(call flow_from,4_cts.odb 4_cts.sdc) grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(FLOW) route
+	$(FLOW) $(call flow_from,5_1_grt.odb 5_1_grt.sdc) route
 
 global-route: $(RESULTS)/5_1_grt.odb
 
@@ -43,7 +43,7 @@ ECO_SCRIPT ?= flow/eco.tcl
 ECO_CONSTRAINTS = $(CONSTRAINTS) constraints/func.sdc constraints/shift.sdc
 
 $(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
-	$(call update_stamp,flow/eco.tcl flow/layout.mk flow/set_rc.tcl $(ECO_CONSTRAINTS),$(PNR_EXE) -version; echo '$(ECO_REPAIR_ARGS)')
+	$(call update_stamp,flow/eco.tcl flow/write_parasitics.tcl flow/layout.mk flow/set_rc.tcl $(ECO_CONSTRAINTS),$(PNR_EXE) -version; $(VIEW_EXE) -version; echo '$(ECO_REPAIR_ARGS)')
 
 # The time goes into the log in the flow's own format, so that make elapsed lists the stage.
 ECO_LOG = $(BUILD)/logs/asap7/montbard_ft/base/5_4_eco.log
@@ -54,7 +54,7 @@ $(RESULTS)/5_3_fillcell.odb: | $(RESULTS)/5_route.odb
 $(REPORTS)/eco.txt: $(STAMPS)/eco.sha $(RESULTS)/5_3_fillcell.odb
 	rm -f $@
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route_pre_eco.odb
-	ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' $(ECO_TIME) $(FLOW) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) \
+	ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' ECO_EXTRACT_EXE='$(VIEW_EXE)' ECO_EXTRACT_LEFS='$(VIEW_LEFS)' $(ECO_TIME) $(FLOW) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) \
 		RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1 || (tail -30 $(ECO_LOG); exit 1)
 	sed -n 1,16p $@
 
@@ -67,7 +67,8 @@ eco: $(REPORTS)/eco.txt
 # FINISHING
 # Filler, the final report with parasitics read for each corner, and the GDS merged with the cells' layouts.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_timing.tcl flow/clock_report.tcl
-	$(FLOW) finish
+	$(FLOW) clean_finish
+	$(FLOW) $(call flow_from,5_route.odb 5_route.sdc) finish
 
 final: $(RESULTS)/6_final.gds
 

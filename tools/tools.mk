@@ -85,7 +85,11 @@ $(BUILD)/floorplan.tcl: $(STAMPS)/floorplan-plan.sha
 floorplan-plan: $(BUILD)/floorplan.tcl
 
 # LAYOUT
-# The flow's own make goes by dates, so a stage whose stamp is newer is cleaned and run again in full.
+# The flow's own make goes by dates, so a stage whose stamp is newer is cleaned and run again in full. Each call
+# names the results it starts from as old files (-o), so that the flow's make never runs an earlier stage again
+# because a script or a checkout is newer than that stage's result: such a rerun inside a later stage's call
+# would also skip the post-route ECO.
+flow_from = $(foreach file,$(1),-o $(abspath $(RESULTS))/$(file))
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -96,7 +100,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(FLOW) clean_place
-	$(FLOW) place
+	$(FLOW) $(call flow_from,2_floorplan.odb 2_floorplan.sdc) place
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
