@@ -1,4 +1,5 @@
 set start [clock seconds]
+set ::eco_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
 
 # MODES
@@ -31,12 +32,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SET_RC_TCL)
 
 # PARASITICS
-# The platform's rules hold one model, so each corner's file carries the same values; each corner still reads
-# its own, as sign-off does.
+# Extracted from the database written as DEF, by the program and script that extract the hand-off SPEF
+# (flow/write_parasitics.tcl), which give sign-off's parasitics. The repair tool's own extraction gave 8.4% more
+# net capacitance, so that hold read up to 1.6 ps better than sign-off's on the same layout. The platform's rules
+# hold one model, so each corner's file carries the same values; each corner still reads its own, as sign-off does.
 proc ::extract_corners {stem} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    foreach corner $::env(CORNERS) { write_spef $stem.$corner.spef }
+    write_def $stem.def
+    set log $stem.extract.log
+    if {[catch {exec env DEF=$stem.def SPEF=$stem.spef LEF_FILES=$::env(ECO_EXTRACT_LEFS) \
+            $::env(ECO_EXTRACT_EXE) -exit -no_init $::eco_dir/write_parasitics.tcl >& $log} error]} {
+        error "extraction of $stem.def failed, see $log: $error"
+    }
+    if {![file exists $stem.spef] || [file size $stem.spef] == 0} { error "extraction wrote no $stem.spef, see $log" }
+    foreach corner $::env(CORNERS) { ::copy_corner $stem.spef $stem.$corner.spef }
+    file delete $stem.spef $stem.def
+}
+
+# A test case may stand in for the copy (tests/cases/eco_spef_fault.tcl).
+if {[info commands ::copy_corner] eq ""} {
+    proc ::copy_corner {from to} { file copy -force $from $to }
 }
 
 proc ::read_corners {stem} {

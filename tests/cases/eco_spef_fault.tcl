@@ -1,9 +1,28 @@
 # Runs the post-route ECO with each corner's parasitics spoiled, which it must refuse. FAULT=partial keeps only
 # the clock nets in each file, and FAULT=missing writes no file.
-rename write_spef write_whole_spef
 switch $::env(FAULT) {
-    partial { proc write_spef {file} { write_whole_spef -nets [get_nets clk*] $file } }
-    missing { proc write_spef {file} { file delete $file } }
+    partial {
+        proc ::copy_corner {from to} {
+            set in [open $from]
+            set out [open $to w]
+            set names {}
+            set head 1
+            set keep 0
+            while {[gets $in line] >= 0} {
+                if {$head && [regexp {^\*(\d+) (\S+)$} $line -> id name]} { dict set names *$id $name }
+                if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+                    set head 0
+                    set name [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+                    set keep [string match clk* $name]
+                }
+                if {$head || $keep} { puts $out $line }
+                if {$line eq "*END"} { set keep 0 }
+            }
+            close $in
+            close $out
+        }
+    }
+    missing { proc ::copy_corner {from to} { file delete $to } }
     default { error "unknown fault $::env(FAULT)" }
 }
 source flow/eco.tcl
