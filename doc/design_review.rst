@@ -333,3 +333,17 @@ Found in closure and hand-off
      - The macros' M5 straps are 216 nm wide and their stacks hold two rows of three cuts; the pads are 0.13 um high,
        global routing ends with no overflow after 4 extra passes, and the static drop fell.
      - runs record Global routing, third part; layout log; sign-off ``ir``
+   * - L11
+     - The post-route ECO extracted with the layout tool, whose parasitics carry 8.4% more net capacitance than
+       sign-off's, so its hold at FF read up to 1.5 ps above sign-off's and the signed-off hold fell below the ECO's
+       15 ps (13.5 ps on release 1.1).
+     - low
+     - The ECO extracts as the hand-off SPEF and sign-off do; sign-off reads 15.0 ps at FF.
+     - runs record ECO parasitics; sign-off ``slack``
+   * - L12
+     - The flow's own make goes by dates, so a call for a later stage ran earlier stages again whenever a script or
+       checkout was newer than their results; in a fresh clone with a copied build the finishing call rebuilt the
+       layout and dropped the ECO's cells.
+     - medium
+     - Each stage's call names the results it starts from as old files, and finishing cleans its own results first.
+     - runs record ECO parasitics (touched scripts, removed ECO report)

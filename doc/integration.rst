@@ -16,8 +16,11 @@ die, the core, every pin and so the LEF are release 1.0's, while the scan chains
 tree, so the chain order in the test access description, the netlist, the SPEF and the timing models are new. Its
 whole sign-off ended SIGNOFF PASS (runs record Global routing, second part), and it is released as 1.1: the
 release sign-off of commit 3970352, run from a clean checkout, ended SIGNOFF PASS with every fault caught, and the
-project's final checks passed. The hand-off views below are built from
-the layout by ``make views``, and two clean builds give the same files.
+project's final checks passed. The layout of commit 2000543 keeps release 1.1's outline, pins and LEF; the macro
+grid's via stacks over the macros are lower, and the post-route ECO extracts as sign-off does, so the netlist, SPEF
+and timing models are new again. Its whole sign-off ended SIGNOFF PASS (runs record ECO parasitics); its release
+sign-off has not been run yet. The hand-off views below are built from the layout by ``make views``, and two clean
+builds give the same files.
 
 Ports and clocks
 ----------------
@@ -263,9 +266,9 @@ crosses clocks. It runs from the two falling-edge TAP flops through the other ``
 ``apb_pclk`` flops and a second lockup latch into the ``clk`` flops. Each latch is transparent while its launching
 clock is low, so these two crossings tolerate about 4.5 ns of skew either way at the 10 ns shift period. The bound
 is set at the head of chain 0, where ``scan_in[0]``, timed against ``clk`` at 40% of the period, is sampled on the
-falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 725 ps at FF and 741 ps at SS. The other
+falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 715 ps at FF and 726 ps at SS. The other
 23 chains are clocked by ``clk`` alone. Outside shift the clocks are asynchronous and have no skew bound. The
-figures are those of the runs record Global routing, second part, on the layout of commit d19bc9a.
+figures are those of the runs record ECO parasitics, on the layout of commit 2000543.
 
 Known limits
 ------------

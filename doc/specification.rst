@@ -654,7 +654,10 @@ the clock tree and at global route, on estimated wires. The routed layouts kept 
 sign-off (0.3 ps and 5.4 ps at FF on two layouts), so a post-route ECO times the routed database on extracted
 parasitics at SS and FF and repairs it again. On the same layout its extracted hold at FF read from 2.0 ps below
 to 4.6 ps above sign-off's, so it repairs hold to 10 + 5 = 15 ps. Its extracted setup at SS read 3 to 27 ps below
-sign-off's near every failing endpoint, so setup keeps a margin of 0 (runs record Post-route ECO).
+sign-off's near every failing endpoint, so setup keeps a margin of 0 (runs record Post-route ECO on extracted
+parasitics). Those readings came from the layout tool's own extraction, which carries 8.4% more net capacitance
+than sign-off's. The ECO now extracts as sign-off and the hand-off SPEF do (``flow/write_parasitics.tcl``), and its
+hold at FF equals sign-off's within 0.1 ps; the 15 ps margin is kept (runs record ECO parasitics).
 
 The clock tree is built with a skew bound of 30 ps and the macros on their own branch, and only the three clock
 roots get the double-spaced routing rule: the window's 25 gated trees start where their gates stand together, and

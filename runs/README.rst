@@ -188,3 +188,12 @@ stage. The record of each run is the ``.rst`` file of its name.
      - none after 4 extra passes
      - 0 router, 0 deck markers judged
      - 9,599
+   * - r20_eco_parasitics
+     - 2000543
+     - GDS, views and whole sign-off with the ECO on sign-off's parasitics, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +15.0
+     - none after 4 extra passes
+     - 0 router, 0 deck markers judged
+     - 9,604

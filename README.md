@@ -8,12 +8,12 @@ the requests behind them. APB carries configuration, hash seeds, counters and in
 memory BIST serve production test. The block is implemented flat in ASAP7 at 1.125 GHz with full scan and clock
 gating.
 
-![cells of the routed layout of commit 2b034ba: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
+![cells of the routed layout of commit 2000543: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off of commit 2b034ba with `--record`, which ended **SIGNOFF PASS** and wrote
-`runs/signoff.csv` (record `runs/r19_global_route_third.rst`), and from the project's final checks on the same
+Figures come from the whole sign-off of commit 2000543 with `--record`, which ended **SIGNOFF PASS** and wrote
+`runs/signoff.csv` (record `runs/r20_eco_parasitics.rst`), and from the project's final checks on the same
 build, unless the row says otherwise. This layout has not yet had a release sign-off from a clean checkout; release
 1.1 (below) is the layout before it. Slack and power through the SRAM macros rest on their typical-only timing
 model and are estimates.
@@ -21,7 +21,7 @@ model and are estimates.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +38.6 ps (worst of all modes) | sign-off `slack` |
-| hold at FF and SS, every mode | >= 0 | +14.3 ps (FF) | sign-off `slack` |
+| hold at FF and SS, every mode | >= 0 | +15.0 ps (FF) | sign-off `slack` |
 | throughput, one learn per 16 lookups | >= 900 per mille | 941 | bench `+test=workload` |
 | lookup rate | 1000 per mille | 1000 | bench `+test=lookup_rate` |
 | main-table hit latency | <= 7 cycles | 7 (every hit) | bench `+test=latency` |
@@ -33,7 +33,7 @@ model and are estimates.
 | scan | 24 chains within one flop | 529 to 530 flops, 2 lockup latches | `make scan-check-final` |
 | routing | M1 to M7, a third of M7 reserved | no signal wire in the 9 bands (84.2 um of 252.7 um) | `make check-final-targets` |
 | global routing | no overflow | none, after 4 of 30 extra passes (20 tracks after 6 on release 1.1, 1,438 after 11 on release 1.0, all 30 used on the first signed-off layout) | layout log, `runs/r19_global_route_third.rst` |
-| cells | about 46,000 | 47,605 after synthesis, 56,912 placed | sign-off `size`, `placement` |
+| cells | about 46,000 | 47,605 after synthesis, 56,973 placed | sign-off `size`, `placement` |
 | coverage | 90% lines and branches | 99.2%, 98.6% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
 | power at the workload | | 80.2, 56.6 of it in the macros mW | sign-off `power` |
@@ -45,7 +45,7 @@ Closed:
 - Global routing ends with **no overflow**, after 4 of its 30 extra passes (`runs/r19_global_route_third.rst`). The
   macro grid's via stacks had closed M6, the only layer that crosses a macro row, in a row every 4 um over each
   macro; they now hold two rows of three cuts on 216 nm straps, and the static drop fell with them.
-- The layout of commit 2b034ba is **signed off**: its whole sign-off with `--record` ended SIGNOFF PASS with 30
+- The layout of commit 2000543 is **signed off**: its whole sign-off with `--record` ended SIGNOFF PASS with 30
   checks passed, and the project's own final checks passed on the same build. Its release sign-off from a clean
   checkout has not been run yet.
 - The design was **released as 1.1**: the release sign-off of commit 3970352, run by `make signoff` from a clean
@@ -61,7 +61,12 @@ Closed:
   (`runs/r09_repeatable_layout.rst`, `runs/r17_release_signoff.rst`), and a build at six threads from placement on
   gave the same final DEF as one at eight (`runs/r18_global_route_second.rst`).
 - A post-route ECO on extracted parasitics repairs hold to 15 ps at both corners on every build
-  (`runs/r11_post_route_eco.rst`).
+  (`runs/r11_post_route_eco.rst`). It extracts as sign-off does, so sign-off reads the same hold at FF (+15.0 ps;
+  14.3 ps when the ECO used the layout tool's extraction, which carries 8.4% more capacitance;
+  `runs/r20_eco_parasitics.rst`).
+- Each call of the flow's own make names the results it starts from as old files, so no stage is run again from
+  inside a later one because a file is newer; such a rerun in a fresh clone had skipped the ECO
+  (`runs/r20_eco_parasitics.rst`).
 - The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for four modes and the
   test access description) come from `make views`. The LEF and Liberty views are committed in `views/` and held to
   the rebuilt ones by sign-off. The timing models match the flat block within 5 ps at every port and corner.
@@ -76,18 +81,16 @@ Open and known limits:
   misses a coupling fault between two bits of one word (row L5).
 - Current density in the grid is not checked by sign-off or by the project. The stacks over the macros carry their
   supply through six cuts a via layer (eight before `runs/r19_global_route_third.rst`).
-- The ECO repairs hold to 15 ps on its own extraction, and sign-off reads 14.3 ps at FF on the same layout (13.5 ps
-  on release 1.1). The ECO extracts with the layout tool, whose parasitics carry 8.4% more net capacitance than
-  sign-off's (154.9 pF against 143.0 pF on this layout), so its hold reads high: on the worst path at FF the data
-  arrives 1.6 ps later than in sign-off.
+- The ECO's worst setup at SS in `func` reads 7.7 ps below sign-off's (+30.9 ps against +38.6 ps), on the safe side;
+  not traced.
 - The test access description's chain order changed with the reorder; a chip that kept release 1.0's patterns needs
   them regenerated from the new description.
 
 ## Project checks
 
 Sign-off does not trace scan chains, simulate netlists from X, measure the floorplan targets or compare the views
-with the block, so short scripts of the project cover them. Each was seen to fail on a broken input, and each such
-input is planted again by sign-off as a `[[fault]]` in every release run.
+with the block, so short scripts of the project cover them. Each was seen to fail on a broken input, and for every
+check but the ECO and the timing excerpt, sign-off plants such an input again as a `[[fault]]` in every release run.
 
 | check | what it holds | failing input it was seen to reject |
 |---|---|---|
@@ -100,7 +103,7 @@ input is planted again by sign-off as a `[[fault]]` in every release run.
 | `scripts/check_final_targets.py` | SLVT share, no signal wire in the M7 bands, the longest chain reported by SCAN_CTRL | the RTL's chain length left at its placeholder |
 | `scripts/check_timing_model.py` (`make check-timing-model`) | each corner's Liberty view against the flat routed block, port by port, within 5 ps or an explained bound | a slow view with one arc removed (`tests/cases/break_views.py`) |
 | `scripts/read_back_sdc.tcl` (`make check-views-sdc`) | each written SDC stands alone and reads back with the netlist and SPEF without a warning | an SDC that sources a file (`tests/cases/break_views.py`) |
-| `flow/eco.tcl` (`make eco`) | the ECO stops on a missing corner, missing parasitics or routing violations | `tests/cases/eco_spef_fault.tcl`, a run with one corner |
+| `flow/eco.tcl` (`make eco`) | the ECO stops on a missing corner, missing parasitics, a failed extraction or routing violations | `tests/cases/eco_spef_fault.tcl`, a run with one corner, a run with `VIEW_EXE=false` |
 | `flow/report_paths.tcl` (`make timing-excerpt`) | every worst path of every mode and corner falls in a class | `tests/cases/excerpt_unclassed.tcl` |
 
 ## Building
