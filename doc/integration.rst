@@ -18,9 +18,11 @@ whole sign-off ended SIGNOFF PASS (runs record Global routing, second part), and
 release sign-off of commit 3970352, run from a clean checkout, ended SIGNOFF PASS with every fault caught, and the
 project's final checks passed. The layout of commit 2000543 keeps release 1.1's outline, pins and LEF; the macro
 grid's via stacks over the macros are lower, and the post-route ECO extracts as sign-off does, so the netlist, SPEF
-and timing models are new again. Its whole sign-off ended SIGNOFF PASS (runs record ECO parasitics); its release
-sign-off has not been run yet. The hand-off views below are built from the layout by ``make views``, and two clean
-builds give the same files.
+and timing models are new again, and so is the chain order of the test access description in all 24 chains. Its
+whole sign-off ended SIGNOFF PASS (runs record ECO parasitics), and it is released as 1.2: the release sign-off of
+commit f675c8c, run from a clean checkout, ended SIGNOFF PASS with every fault caught, and the project's final
+checks passed. The hand-off views below are built from the layout by ``make views``, and two clean builds give the
+same files.
 
 Ports and clocks
 ----------------

@@ -118,6 +118,21 @@ its head, where ``scan_in[0]`` is sampled on the falling edge of ``tap_tck``, se
 skew of the test clocks stays 0.7 ns. Through the two lockup latches setup slack is +4,590.9 ps or more, and the
 hold into the latches is +17.9 ps at FF.
 
+Release sign-off
+----------------
+
+``make signoff`` in a clean clone of commit f675c8c, with the lock beside it, took 26 minutes and ended::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  faults       19 of 19 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS montbard_ft: 31 passed; not applicable: frozen, antenna, levels
+
+and every final check passed (shift exceptions, scan flush, TAP and APB BIST, four-state reset, floorplan, final
+targets, SDC read-back, timing models at three corners, one explained difference at SS on ``req_valid``'s hold).
+Its final DEF (891b9257ab57) equals that of the recorded build. ``.ci/run`` with an empty HOME on a clean clone of
+the same commit passed 16 of 16 steps in 19 minutes.
+
 The figures before come from ``reports/asap7/montbard_ft/base/eco.txt`` of the build of 2b034ba and from its whole
 sign-off; the path comparison from a short script that loads the ECO's libraries, database, SPEF and constraints in
 the layout tool and reports the path, against sign-off's ``timing/func/FF/hold.rpt``; the capacitance totals from

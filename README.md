@@ -14,9 +14,9 @@ gating.
 
 Figures come from the whole sign-off of commit 2000543 with `--record`, which ended **SIGNOFF PASS** and wrote
 `runs/signoff.csv` (record `runs/r20_eco_parasitics.rst`), and from the project's final checks on the same
-build, unless the row says otherwise. This layout has not yet had a release sign-off from a clean checkout; release
-1.1 (below) is the layout before it. Slack and power through the SRAM macros rest on their typical-only timing
-model and are estimates.
+build, unless the row says otherwise; the release sign-off of commit f675c8c from a clean checkout built the same
+final DEF and held every recorded figure within 2%. Slack and power through the SRAM macros rest on their
+typical-only timing model and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -45,18 +45,20 @@ Closed:
 - Global routing ends with **no overflow**, after 4 of its 30 extra passes (`runs/r19_global_route_third.rst`). The
   macro grid's via stacks had closed M6, the only layer that crosses a macro row, in a row every 4 um over each
   macro; they now hold two rows of three cuts on 216 nm straps, and the static drop fell with them.
-- The layout of commit 2000543 is **signed off**: its whole sign-off with `--record` ended SIGNOFF PASS with 30
-  checks passed, and the project's own final checks passed on the same build. Its release sign-off from a clean
-  checkout has not been run yet.
-- The design was **released as 1.1**: the release sign-off of commit 3970352, run by `make signoff` from a clean
-  checkout, ended SIGNOFF PASS with 31 checks passed, all 19 faults of `signoff/montbard_ft.toml` caught and every
-  figure within 2% of the record of that time, and the project's own final checks passed on the same build.
-- Release 1.1 keeps release 1.0's die, core and pins (its LEF equals release 1.0's byte for byte), reorders the scan
-  chains after the clock tree and has 7,228 fewer placed cells; the netlist, SPEF, timing models and the chain order
-  of the test access description are new (`runs/r18_global_route_second.rst`). Release 1.0 was the layout of commit
-  f68fc62, signed off by the release sign-off of commit 5c3fca7.
-- CI (`.ci/run`, which calls `make ci`) passes all 16 steps on a clean clone of commit 3970352 with an empty HOME in
-  about 14 minutes, the layout, the views and their checks included.
+- The design is **signed off and released as 1.2**: the release sign-off of commit f675c8c, run by `make signoff`
+  from a clean checkout in 26 minutes, ended SIGNOFF PASS with 31 checks passed, all 19 faults of
+  `signoff/montbard_ft.toml` caught and every figure within 2% of `runs/signoff.csv`, and the project's own final
+  checks passed on the same build, whose final DEF (891b9257ab57) equals that of the recorded run of commit 2000543.
+  Later commits change documents only.
+- Release 1.2 keeps release 1.1's die, core, pins and LEF; its macro grid and post-route ECO are new, and so are its
+  netlist, SPEF, timing models and the chain order of the test access description (`runs/r19_global_route_third.rst`,
+  `runs/r20_eco_parasitics.rst`). Release 1.1 was the layout of commit d19bc9a, signed off by the release sign-off
+  of commit 3970352.
+- Release 1.1 kept release 1.0's die, core and pins (its LEF equals release 1.0's byte for byte), reordered the scan
+  chains after the clock tree and had 7,228 fewer placed cells (`runs/r18_global_route_second.rst`). Release 1.0 was
+  the layout of commit f68fc62, signed off by the release sign-off of commit 5c3fca7.
+- CI (`.ci/run`, which calls `make ci`) passes all 16 steps on a clean clone of commit f675c8c with an empty HOME in
+  about 19 minutes, the layout, the views and their checks included.
 - The layout is repeatable: two clean builds give the same final DEF, netlist, views and reports byte for byte
   (`runs/r09_repeatable_layout.rst`, `runs/r17_release_signoff.rst`), and a build at six threads from placement on
   gave the same final DEF as one at eight (`runs/r18_global_route_second.rst`).
@@ -69,7 +71,8 @@ Closed:
   (`runs/r20_eco_parasitics.rst`).
 - The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for four modes and the
   test access description) come from `make views`. The LEF and Liberty views are committed in `views/` and held to
-  the rebuilt ones by sign-off. The timing models match the flat block within 5 ps at every port and corner.
+  the rebuilt ones by sign-off. The timing models match the flat block within 5 ps at every port and corner but one:
+  `req_valid`'s hold at SS reads 5.9 ps more in the model, an explained difference on the pessimistic side.
 - The die, core and pins are held at release 1.0's by `flow/outline.tcl`, generated from its LEF.
 - RTL freeze is at commit ffd74a8. Later RTL changes need a reason from a report, a review or a failing test.
 - `signoff/pending` is empty and therefore absent.
@@ -83,8 +86,12 @@ Open and known limits:
   supply through six cuts a via layer (eight before `runs/r19_global_route_third.rst`).
 - The ECO's worst setup at SS in `func` reads 7.7 ps below sign-off's (+30.9 ps against +38.6 ps), on the safe side;
   not traced.
-- The test access description's chain order changed with the reorder; a chip that kept release 1.0's patterns needs
-  them regenerated from the new description.
+- The test access description's chain order follows the clock tree, and all 24 chains differ between releases 1.1
+  and 1.2; patterns made from an earlier release's description must be made again from the new one.
+- Sign-off's `rtl` check (RTL against the synthesized netlist) proves 39,415 of its 39,420 compare points and
+  leaves five, `u_pipeline.u_window.used[0]` to `[4]`, to 20,000 random cycles, as a note of a passing check. The
+  project's own proof of the placed netlist against the RTL (`make equivalence`, in CI) ends EQUIVALENT with
+  `scan_en` held at 0.
 
 ## Project checks
 
