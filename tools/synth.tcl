@@ -39,6 +39,9 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd] $constraints
 # The clock gates are instantiated through ft_icg, and one that is always enabled must stay too.
 set_dont_touch [get_cells -hierarchical *u_cell]
 
+# Both tie cells of each IDCODE pair stay, the unused one too, so that a revision can move the bit in metal.
+set_dont_touch [get_cells -hierarchical {*u_high *u_low}]
+
 # The inner stages guide the equivalence checker and leave the netlist as it is.
 synthesize -effort medium -stages $stages
 

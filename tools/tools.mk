@@ -34,6 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	SET_RC_TCL=$(CURDIR)/flow/set_rc.tcl \
+	ID_NET_LAYERS_TCL=$(CURDIR)/tools/id_net_layers.tcl \
 	-o $(abspath $(RESULTS))/1_2_yosys.v \
 	-o $(abspath $(RESULTS))/1_2_yosys.sdc
 
@@ -60,7 +61,7 @@ $(STAMPS)/floorplan-plan.sha: $(NETLIST) FORCE
 
 $(STAMPS)/floorplan.sha: $(BUILD)/floorplan.tcl FORCE
 	$(call update_stamp,$(NETLIST) $(BUILD)/floorplan.tcl $(BUILD)/floorplan.mk $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
-		flow/scan_swap.tcl flow/check_taps.tcl flow/pdn.tcl,$(PNR_EXE) -version; echo '$(DONT_USE)')
+		flow/scan_swap.tcl flow/check_taps.tcl flow/pdn.tcl tools/id_net_layers.tcl,$(PNR_EXE) -version; echo '$(DONT_USE)')
 
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_stamp,$(STAMPS)/floorplan.sha flow/post_global_place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl \
@@ -199,3 +200,4 @@ FORCE:
 include tools/layout.mk
 include tools/views.mk
 include tools/reports.mk
+include tools/revision.mk

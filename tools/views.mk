@@ -84,13 +84,14 @@ $(VIEWS)/montbard_ft_%.sdc: $(FINAL) $(VIEWS)/montbard_ft_slow.spef flow/write_m
 # SCAN DESCRIPTION
 # Chains, test setup, TAP and BIST procedures in JSON, from the netlist, the stitch report and the
 # specification's facts. The stitch report comes with placement.
-TEST_ACCESS_SOURCES = scripts/scan_description.py scripts/gate_netlist.py doc/test_access.toml
+TEST_ACCESS_FACTS ?= doc/test_access.toml
+TEST_ACCESS_SOURCES = scripts/scan_description.py scripts/gate_netlist.py $(TEST_ACCESS_FACTS)
 
 $(REPORTS)/scan_chains.txt: $(RESULTS)/3_place.odb ;
 
 $(VIEWS)/montbard_ft_test_access.json: $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt $(TEST_ACCESS_SOURCES)
 	mkdir -p $(VIEWS)
-	$(PYTHON) scripts/scan_description.py $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt $@
+	$(PYTHON) scripts/scan_description.py $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt $@ --facts $(TEST_ACCESS_FACTS)
 
 # RELEASED VIEWS
 # The LEF abstract and the timing models are committed in views/, and sign-off holds them to the rebuilt ones.
