@@ -16,7 +16,8 @@ all: views $(RESULTS)/3_place.def
 # RTL LINT
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module montbard_ft \
-		$(RTL_FILES) models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x128.sv
+		$(RTL_FILES) models/ICGx1_ASAP7_75t_R.sv models/TIEHIx1_ASAP7_75t_R.sv models/TIELOx1_ASAP7_75t_R.sv \
+		models/fakeram_256x128.sv
 
 # REFERENCE MODEL
 test-model:

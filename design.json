@@ -24,6 +24,7 @@
     "rtl/ft_apb_if.sv",
     "rtl/ft_apb_core.sv",
     "rtl/ft_regfile.sv",
+    "rtl/ft_id_bit.sv",
     "rtl/ft_tap.sv",
     "rtl/ft_tap_event.sv",
     "rtl/montbard_ft.sv"

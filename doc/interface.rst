@@ -542,8 +542,9 @@ while it is low. Test-Logic-Reset selects IDCODE.
      - data register
    * - ``4'b0001``
      - IDCODE
-     - 32 bits, ``{4'h1, 16'h4d46, manufacturer[10:0], 1'b1}``, ``32'h14d46001`` with the manufacturer field at its
-       default of 0 (a parameter set at integration)
+     - 32 bits, ``{version[3:0], 16'h4d46, manufacturer[10:0], 1'b1}``. Version and manufacturer are programmable
+       in metal (Specification, section Identification code). This revision reads ``32'h14d46001``: revision A,
+       version 1, manufacturer 0.
    * - ``4'b1000``
      - BIST_CTRL
      - 12 bits, below

@@ -438,6 +438,24 @@ holds the in-system controls (request hold for a board-level BIST, clock-gate fo
 chain count, the longest chain and the ``test_mode`` and ``scan_en`` pins. The codes and bit layouts are in the
 Interface, section TAP.
 
+Identification code
+~~~~~~~~~~~~~~~~~~~
+
+IDCODE captures ``{version[3:0], 16'h4d46, manufacturer[10:0], 1'b1}``. The part number and the marker bit are
+fixed in the logic. The version (bits 31 to 28) and the manufacturer code (bits 11 to 1) are programmable in metal,
+because the block is delivered hardened and a chip that places its GDS cannot set a parameter.
+
+Each of these 15 bits comes from its own pair of kit tie cells, ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``,
+in a wrapper ``ft_id_bit``. The bit's net sits on the cell that gives its value, and the other cell's output is left
+on a net of its own with no load. The RTL parameters ``IDCODE_VERSION`` (1) and ``IDCODE_MANUFACTURER`` (0) choose
+the cell of each pair when the block is built, so revision A reads ``32'h14d46001`` as before. Synthesis keeps both
+cells of every pair (dont_touch), and the capture logic is the only load of a bit's net. No other constant shares
+these nets, since synthesis cannot see through the cells.
+
+A revision changes the version, the manufacturer code or both by moving each changed bit's net to the other cell of
+its pair. Cells, their places, the clock tree and every other net stay as they are, so the revision is a change of
+metal and vias only (Revisions below).
+
 Floorplan
 ---------
 
@@ -560,6 +578,23 @@ West and east pins are on M4 and south pins on M5. Their order within each range
 release 1.0's placement, and every later layout keeps those positions, so that the chip's view of the block does not
 move between releases.
 
+IDCODE cells
+~~~~~~~~~~~~
+
+The 15 pairs stand as one group of five rows by three columns east of the TAP's pins (``tap_tms`` to ``tap_tck``
+at x = 140.9 to 141.3 um on the south edge), where the placer puts the TAP's registers. The group's lower-left corner
+is at (145.800, 22.140) um, the columns are 1.080 um (20 sites) apart and the rows 0.540 um (two cell rows) apart.
+In each pair the TIEHI cell is west and the TIELO cell abuts it on the east, so both outputs lie within 0.3 um of
+each other. The pairs run version[3] to version[0], then manufacturer[10] to manufacturer[0], row by row from the
+south-west corner. The group lies between the tap-cell columns at x = 128.25 and 153.20 um, and outside the macro row
+and its channels.
+
+The floorplan script finds the cells by name (``u_tap.g_version[i].u_bit`` and ``u_tap.g_manufacturer[i].u_bit``),
+places each at its slot in the orientation of its row, marks it FIXED and dont_touch, and marks the output nets
+dont_touch, so that placement, tie repair and timing repair leave them. It writes the table of places that the
+Integration notes include. With the capture logic placed beside the group, a bit's net is a short wire on M1 to M3,
+and the free space between the pairs lets either cell's pin be reached without crossing another pair.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -666,6 +701,32 @@ on both clock paths below their common point, so in placement order most such ho
 tighter skew bound did not reduce them. The chains are therefore ordered again after the tree by its arrivals (Scan
 above), and ``scan_en``, which no mode times since each holds it constant, is bounded in the flow as the static pin
 it is, without a hold check (runs record Global routing, second part).
+
+Revisions
+---------
+
+Revision A is the block as built from the RTL, with version 1 and manufacturer 0. A later revision of the hardened
+block is a metal-only ECO on revision A's routed database (``flow/revision.tcl``), with the target version and
+manufacturer code as make variables (``REVISION_VERSION``, ``REVISION_MANUFACTURER``).
+
+- For each bit whose value changes, the bit's net is moved from its cell's output to the other cell of the pair,
+  and the spare net to the first cell, so that the pair keeps one net on each output.
+- The wires of the moved nets are removed, and the nets are routed again by incremental global and detailed routing
+  on revision A's database. No cell is added, removed, moved or resized, and fill stays.
+- The revision's final database, DEF, GDS, netlist, SPEF and views are written to a build folder of its own.
+
+Revision B sets the version to 2 (bits 28 and 29 change). ``eco/revision_b.patch`` holds what the revision changes
+outside the layout: ``IDCODE_VERSION``, the testbench's expected IDCODE and what the documents state. ``make``
+applies it to a copy of the sources, and revision B's sign-off configuration reads that copy. The frozen RTL and
+scripts build revision A's database exactly as before.
+
+A revision is accepted when its own sign-off passes. Beyond the checks of revision A, it compares the final layout
+with revision A's: the cells in the same places, fill included, pins, outline and clock tree unchanged, and no wire
+changed on a layer that the change does not need (M4 to M9). Its goals are no cell added, removed, moved or resized,
+and no more rerouted nets than changed bits. The equivalence and RTL checks against the patched RTL, the testbench on
+that RTL, gate simulation of the revision's netlist, and the TAP check of its netlist against its own test access
+description all read the new IDCODE. A revision B database with one bit left on its old cell is a fault that its
+sign-off must catch.
 
 Window depth
 ------------

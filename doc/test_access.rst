@@ -38,8 +38,10 @@ value is read from the netlist, and a fact of the specification is used only to 
 The generator fails and writes nothing when the netlist and the facts disagree: a chain length other than the
 stitch report's, lengths that differ by more than one, a domain change without a lockup latch on the launching
 clock, a register length or a fixed capture bit other than the Interface gives, a SCAN_CTRL chain count or longest
-chain other than the traced chains, or a BIST fail bit naming a macro that the netlist lacks. The manufacturer
-field of IDCODE is a parameter set at integration, so the description gives whatever the netlist holds.
+chain other than the traced chains, or a BIST fail bit naming a macro that the netlist lacks. The version of
+IDCODE is a fixed capture value of each revision, so the generator holds the netlist to it. The manufacturer code
+is given as the netlist holds it, since it is changed only by a revision for a chip's own code (Integration notes,
+section Revisions).
 
 Format
 ------
@@ -173,7 +175,7 @@ changes on the falling edge, is valid from 12 ns. The registers read from the fi
    * - ``0001``, selected by Test-Logic-Reset
      - IDCODE
      - 32
-     - ``0x14d46001`` (manufacturer field 0)
+     - ``0x14d46001`` (revision A: version 1, manufacturer 0)
    * - ``1000``
      - BIST_CTRL
      - 12

@@ -179,12 +179,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # The lockup latches and port buffers are new, so their supply pins are joined to the grid's nets here.
 global_connect
 
-# Tie cells and buffers that drive nothing any more
+# Tie cells and buffers that drive nothing any more. The IDCODE pairs are dont_touch: their spare cells stay.
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(TIEHI|TIELO|BUF)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(TIEHI|TIELO|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set used 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} { set used 1 }

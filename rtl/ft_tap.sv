@@ -1,5 +1,6 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the BIST and scan control registers.
 module ft_tap #(
+  parameter logic [3:0]  IDCODE_VERSION = 4'h1,
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000,
   parameter int SCAN_CHAINS = 24,
   parameter int SCAN_CHAIN_LENGTH = 0
@@ -42,7 +43,7 @@ module ft_tap #(
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_SCAN_CTRL = 4'b1001;
 
-  localparam logic [31:0] IDCODE = {4'h1, 16'h4d46, IDCODE_MANUFACTURER, 1'b1};
+  localparam logic [15:0] IDCODE_PART = 16'h4d46;
 
   logic [3:0]  state;
   logic [3:0]  state_next;
@@ -57,6 +58,9 @@ module ft_tap #(
   logic [8:0]  status_fail;
   logic        pin_test_mode;
   logic        pin_scan_en;
+  logic [3:0]  id_version;
+  logic [10:0] id_manufacturer;
+  logic [31:0] idcode;
   logic [31:0] bist_capture;
   logic [31:0] scan_capture;
 
@@ -121,6 +125,19 @@ module ft_tap #(
 
   assign {pin_test_mode, pin_scan_en, status_fail, status_running, status_done} = status;
 
+  // IDENTIFICATION
+  // Version and manufacturer come from tie-cell pairs, so that a revision of the hardened block can change them
+  // in metal. Part number and marker bit stay in the logic.
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_version
+    ft_id_bit #(.VALUE(IDCODE_VERSION[bit_index])) u_bit (.value(id_version[bit_index]));
+  end
+
+  for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_manufacturer
+    ft_id_bit #(.VALUE(IDCODE_MANUFACTURER[bit_index])) u_bit (.value(id_manufacturer[bit_index]));
+  end
+
+  assign idcode = {id_version, IDCODE_PART, id_manufacturer, 1'b1};
+
   // DATA REGISTERS
   // One shift register serves every instruction; TDI enters at the top bit of the selected length.
   assign bist_capture = {20'd0, status_fail, status_running, status_done, 1'b0};
@@ -130,7 +147,7 @@ module ft_tap #(
   always_ff @(posedge tap_tck) begin
     if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE:    dr_shift <= IDCODE;
+        IR_IDCODE:    dr_shift <= idcode;
         IR_BIST_CTRL: dr_shift <= bist_capture;
         IR_SCAN_CTRL: dr_shift <= scan_capture;
         default:      dr_shift[0] <= 1'b0;

@@ -4,6 +4,7 @@ module montbard_ft
 #(
   parameter int WINDOW_DEPTH = 25,
   parameter int SCAN_CHAIN_LENGTH = 530,           // longest stitched chain
+  parameter logic [3:0]  IDCODE_VERSION = 4'h1,          // metal-programmable, as the manufacturer code
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (
   input  logic        clk,
@@ -204,6 +205,7 @@ module montbard_ft
   end
 
   ft_tap #(
+    .IDCODE_VERSION     (IDCODE_VERSION),
     .IDCODE_MANUFACTURER(IDCODE_MANUFACTURER),
     .SCAN_CHAINS        (24),
     .SCAN_CHAIN_LENGTH  (SCAN_CHAIN_LENGTH)
