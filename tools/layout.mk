@@ -43,7 +43,7 @@ ECO_SCRIPT ?= flow/eco.tcl
 ECO_CONSTRAINTS = $(CONSTRAINTS) constraints/func.sdc constraints/shift.sdc
 
 $(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
-	$(call update_stamp,flow/eco.tcl flow/write_parasitics.tcl flow/layout.mk flow/set_rc.tcl $(ECO_CONSTRAINTS),$(PNR_EXE) -version; $(VIEW_EXE) -version; echo '$(ECO_REPAIR_ARGS)')
+	$(call update_stamp,flow/eco.tcl flow/write_parasitics.tcl flow/layout.mk flow/set_rc.tcl tools/timer.tcl $(ECO_CONSTRAINTS),$(PNR_EXE) -version; $(VIEW_EXE) -version; echo '$(ECO_REPAIR_ARGS)')
 
 # The time goes into the log in the flow's own format, so that make elapsed lists the stage.
 ECO_LOG = $(BUILD)/logs/asap7/montbard_ft/base/5_4_eco.log
@@ -54,7 +54,7 @@ $(RESULTS)/5_3_fillcell.odb: | $(RESULTS)/5_route.odb
 $(REPORTS)/eco.txt: $(STAMPS)/eco.sha $(RESULTS)/5_3_fillcell.odb
 	rm -f $@
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route_pre_eco.odb
-	ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' ECO_EXTRACT_EXE='$(VIEW_EXE)' ECO_EXTRACT_LEFS='$(VIEW_LEFS)' $(ECO_TIME) $(FLOW) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) \
+	ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' TIMER_SETTINGS=$(abspath tools/timer.tcl) ECO_EXTRACT_EXE='$(VIEW_EXE)' ECO_EXTRACT_LEFS='$(VIEW_LEFS)' $(ECO_TIME) $(FLOW) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) \
 		RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1 || (tail -30 $(ECO_LOG); exit 1)
 	sed -n 1,16p $@
 

@@ -13,6 +13,8 @@ REVISION_SOURCE = $(REVISION_BUILD)/source
 REVISION_RESULTS = $(REVISION_BUILD)/results/asap7/montbard_ft/base
 REVISION_REPORTS = $(REVISION_BUILD)/reports/asap7/montbard_ft/base
 REVISION_LOG = $(REVISION_BUILD)/logs/asap7/montbard_ft/base/6_0_revision.log
+REVISION_OLD = $(foreach file,6_final.gds 6_final.odb 6_final.v 6_final.def,-o $(REVISION_RESULTS)/$(file)) \
+	-o $(REVISION_REPORTS)/scan_chains.txt
 
 REVISION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -27,6 +29,9 @@ REVISION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(REVISION_RESULTS))/6_1_fill.sdc
 
 .PHONY: revision revision-source revision-synth revision-views revision-layout
+
+# A make called on the revision's own build folder (its views and checks) has none of these rules.
+ifneq ($(abspath $(BUILD)),$(abspath $(REVISION_BUILD)))
 
 # PATCHED SOURCES
 # A copy of the RTL, testbench and documents with the revision's patch applied, and a design description
@@ -71,11 +76,11 @@ revision-layout: $(REVISION_RESULTS)/6_final.gds
 
 # VIEWS
 # The views' rules run on the revision's build folder and never reach back to its layout.
-REVISION_OLD = $(foreach file,6_final.gds 6_final.odb 6_final.v 6_final.def,-o $(REVISION_RESULTS)/$(file)) \
-	-o $(REVISION_REPORTS)/scan_chains.txt
 
 revision-views: $(REVISION_RESULTS)/6_final.gds $(REVISION_SOURCE)/design.json
 	$(MAKE) --no-print-directory views BUILD=$(REVISION_BUILD) TEST_ACCESS_FACTS=$(REVISION_SOURCE)/doc/test_access.toml \
 		$(REVISION_OLD)
 
 revision: revision-synth revision-views
+
+endif

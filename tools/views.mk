@@ -62,9 +62,9 @@ $(VIEWS)/montbard_ft_%.spef: $(BUILD)/parasitics.spef
 
 # TIMING MODELS
 # One session for each corner, so that no other corner's delays reach its model.
-$(VIEWS)/montbard_ft_%.lib: $(FINAL) $(VIEWS)/montbard_ft_%.spef flow/write_timing_view.tcl constraints/model.sdc $(CONSTRAINTS)
+$(VIEWS)/montbard_ft_%.lib: $(FINAL) $(VIEWS)/montbard_ft_%.spef flow/write_timing_view.tcl tools/timer.tcl constraints/model.sdc $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
-	CORNER=$* VIEWS=$(VIEWS) DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/montbard_ft_$*.spef \
+	TIMER_SETTINGS=tools/timer.tcl CORNER=$* VIEWS=$(VIEWS) DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/montbard_ft_$*.spef \
 		LIB_FILES='$(call corner_libs,$(call corner_code,$*))' \
 		$(PNR_EXE) -exit -no_init flow/write_timing_view.tcl > $(VIEWS)/timing_$*.log 2>&1 \
 		|| (tail -20 $(VIEWS)/timing_$*.log; exit 1)
@@ -101,6 +101,7 @@ RELEASED_VIEWS = $(VIEWS)/montbard_ft.lef $(foreach corner,$(VIEW_CORNERS),$(VIE
 release-views: $(RELEASED_VIEWS)
 	mkdir -p views
 	cp $(RELEASED_VIEWS) views/
+	cp $(BUILD)/id_cells.rst doc/id_cells.rst
 
 # CHECKS OF THE VIEWS
 # The kit's clock gate passes no rising edge in OpenSTA while its enable or test enable is held at 1, as in
