@@ -31,6 +31,9 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SET_RC_TCL)
 
+# Settings of the layout tool's own timer (tools/), so that it times paths as sign-off does
+source $::env(TIMER_SETTINGS)
+
 # PARASITICS
 # Extracted from the database written as DEF, by the program and script that extract the hand-off SPEF
 # (flow/write_parasitics.tcl), which give sign-off's parasitics. The repair tool's own extraction gave 8.4% more

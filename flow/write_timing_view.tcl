@@ -5,6 +5,9 @@ foreach file $::env(LIB_FILES) { read_liberty $file }
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 
+# Settings of the layout tool's own timer (tools/), so that it times paths as sign-off does
+source $::env(TIMER_SETTINGS)
+
 # TIMING MODEL
 # Setup and hold arcs take the constraints' derates, but clock-to-output arcs stay nominal, so the chip's cell
 # derates must reach the instance.
