@@ -10,8 +10,9 @@ include model/model.mk
 
 .PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-early signoff-rebuilt signoff ci clean
 
-# Every result from committed files: the layout, its picture and the hand-off views.
-all: views $(RESULTS)/3_place.def
+# Every result from committed files: the layout, its picture and the hand-off views of revision A, and
+# revision B's metal-only ECO with its views.
+all: views $(RESULTS)/3_place.def revision
 
 # RTL LINT
 lint:
@@ -33,8 +34,15 @@ check-floorplan: $(RESULTS)/3_place.def
 # SIGN-OFF
 SIGNOFF_OUT ?= $(dir $(BUILD))signoff
 
+REVISION_CONFIG = signoff/montbard_ft_rev$(REVISION).toml
+REVISION_VARS = -D build=$(BUILD) -D revision=$(REVISION_BUILD)
+QUICK_GROUPS = lock,design,bench,coverage,mutants
+
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/quick
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only $(QUICK_GROUPS) --out $(SIGNOFF_OUT)/quick
+
+signoff-quick-revision: revision-source
+	signoff run $(REVISION_CONFIG) $(REVISION_VARS) -j $(THREADS) --only $(QUICK_GROUPS) --out $(SIGNOFF_OUT)/quick_rev$(REVISION)
 
 signoff-early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
@@ -49,18 +57,34 @@ SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-floorplan check-final-targets \
 	check-views-sdc check-timing-model
 
-signoff: views $(RESULTS)/3_place.def
+# The revision's checks run on its own build folder. Its floorplan is revision A's, since the frozen check holds
+# every cell and every layer above M3 to revision A's.
+REVISION_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-final-targets \
+	check-views-sdc check-timing-model
+
+signoff: views $(RESULTS)/3_place.def revision
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(FINAL_CHECKS); do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "=== $$check FAILED"; }; \
 	done; \
+	signoff run $(REVISION_CONFIG) $(REVISION_VARS) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(REVISION_CHECKS); do \
+		echo "=== revision $(REVISION): $$check"; \
+		$(MAKE) --no-print-directory revision-check-$$check || { failed=1; echo "=== revision $(REVISION): $$check FAILED"; }; \
+	done; \
 	exit $$failed
 
-# Vt share and the M7 reservation of the routed design
-check-final-targets: $(RESULTS)/3_place.def $(RESULTS)/6_final.gds
-	$(PYTHON) scripts/check_final_targets.py --placed $(RESULTS)/3_place.def --final $(RESULTS)/6_final.def \
+revision-check-%: revision
+	$(MAKE) --no-print-directory $* BUILD=$(REVISION_BUILD) TEST_ACCESS_FACTS=$(REVISION_SOURCE)/doc/test_access.toml \
+		FINAL_TARGETS_PLACED=$(RESULTS)/3_place.def $(REVISION_OLD) -o $(RESULTS)/3_place.def
+
+# Vt share, the M7 reservation and the IDCODE pairs of the routed design. A revision's placement is revision A's.
+FINAL_TARGETS_PLACED ?= $(RESULTS)/3_place.def
+
+check-final-targets: $(FINAL_TARGETS_PLACED) $(RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_final_targets.py --placed $(FINAL_TARGETS_PLACED) --final $(RESULTS)/6_final.def \
 		--chains $(REPORTS)/scan_chains.txt --rtl rtl/montbard_ft.sv
 
 # CONTINUOUS INTEGRATION
@@ -68,4 +92,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf build/flow build/rev* build/signoff build/model

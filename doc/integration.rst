@@ -254,8 +254,8 @@ that file on the final netlist. In short:
   block has no pads. ``tap_tdo_en`` is high in Shift-DR and Shift-IR only, so the chip's TAP network can select the
   block's ``tap_tdo`` by it. The codes are IDCODE (``4'b0001``, selected by Test-Logic-Reset), BIST_CTRL
   (``4'b1000``), SCAN_CTRL (``4'b1001``) and BYPASS (every other code).
-- The manufacturer field of IDCODE is the RTL parameter ``IDCODE_MANUFACTURER`` of ``montbard_ft``, 0 by default, and
-  is set at integration.
+- IDCODE reads ``{version[3:0], 16'h4d46, manufacturer[10:0], 1'b1}``. Version and manufacturer code are programmable
+  in metal, and each revision of the block has its own value (Revisions below).
 - BIST runs March C- on all nine macros at the core clock, started through the TAP (BIST_CTRL) or through APB. A
   start through the TAP needs ``clk`` running and ``CTRL.enable`` at 0 or the SCAN_CTRL request hold at 1. The run
   takes 5,410 core cycles. Each macro has its own fail bit.
@@ -271,6 +271,66 @@ is set at the head of chain 0, where ``scan_in[0]``, timed against ``clk`` at 40
 falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 715 ps at FF and 726 ps at SS. The other
 23 chains are clocked by ``clk`` alone. Outside shift the clocks are asynchronous and have no skew bound. The
 figures are those of the runs record ECO parasitics, on the layout of commit 2000543.
+
+Revisions
+---------
+
+The block is delivered hardened, so the version (IDCODE bits 31 to 28) and the manufacturer code (bits 11 to 1)
+cannot be set by a parameter at integration. They are programmed in metal instead. Each of the 15 bits comes from a
+tie-high and a tie-low cell side by side, with the bit's net on the cell of its value and a net without load on the
+other. A revision moves the nets of the bits that change to the other cells of their pairs, and routes them again
+on M2 and M3. No cell is added, moved or resized, and nothing above M3 changes, so a revision is a change of the
+metal and via masks M1 to M3 and V1 to V2 only. The pairs stand in one fixed group east of the TAP's pins. The
+floorplan script writes the table below from its own slots.
+
+.. include:: id_cells.rst
+
+.. list-table:: Revisions in this release
+   :header-rows: 1
+
+   * - revision
+     - version
+     - manufacturer
+     - IDCODE
+     - made by
+   * - A
+     - 1
+     - 0
+     - ``32'h14d46001``
+     - the RTL and the layout flow (``make``)
+   * - B
+     - 2
+     - 0
+     - ``32'h24d46001``
+     - the metal-only ECO on revision A's routed database (``make revision``), bits 28 and 29 moved
+
+Revisions A and B share the LEF and the three Liberty models, and the sign-off of B holds its rebuilt LEF and
+models to the committed ones. GDS, netlist, SPEF, SDC and the test access description are each revision's own and
+are built in ``build/flow/views`` (A) and ``build/revb/views`` (B). Scan chains, their order and the lockup latches
+are the same in both, but a pattern set made on one revision captures that revision's IDCODE, so patterns must be
+simulated again on the netlist of the revision that is built.
+
+A manufacturer code of 0 is a placeholder, since it names no manufacturer. A chip that ships needs a revision with
+its owner's code: bits 11 to 8 give the number of continuation codes and bits 7 to 1 the code without its parity bit.
+Bits 7 to 1 may not be all ones (0x7F, the continuation code), and the ECO refuses such a value. The part number
+0x4d46 is fixed in the logic, so the code's owner must hold that part number free for this block. A revision with a
+chip's own code is made as revision B was:
+
+1. Write ``eco/revision_X.patch`` as a copy of ``eco/revision_b.patch`` with the new values: ``IDCODE_VERSION`` and
+   ``IDCODE_MANUFACTURER`` in ``rtl/montbard_ft.sv``, the testbench's ``IDCODE_VALUE``, the version and manufacturer
+   capture values in ``doc/test_access.toml`` and the IDCODE row of the Interface.
+2. Copy ``signoff/montbard_ft_revb.toml`` to ``signoff/montbard_ft_revX.toml``. Give it the name
+   ``montbard_ft-revX``, set ``revision = "build/revX"``, set the goal ``nets_rerouted`` to the number of bits that
+   change, and let its fault leave one of those bits on its old cell.
+3. Run ``make revision REVISION=X REVISION_VERSION=V REVISION_MANUFACTURER=M`` and then ``make signoff`` with the
+   same variables.
+
+The revision is accepted only on SIGNOFF PASS of its configuration with the project's final checks passing on its
+build. That sign-off shows no change on the base layers, pins, outline, clock tree or any layer from V3 up, no cell
+added, removed, moved or resized, no more rerouted nets than changed bits, its netlist equal to the patched RTL, the
+testbench and gate simulation reading the new IDCODE, the TAP check passing against the revision's own test access
+description, and the fault of a bit left on its old cell caught. Every instance on the chip carries the same
+IDCODE.
 
 Known limits
 ------------

@@ -39,9 +39,8 @@ The generator fails and writes nothing when the netlist and the facts disagree: 
 stitch report's, lengths that differ by more than one, a domain change without a lockup latch on the launching
 clock, a register length or a fixed capture bit other than the Interface gives, a SCAN_CTRL chain count or longest
 chain other than the traced chains, or a BIST fail bit naming a macro that the netlist lacks. The version of
-IDCODE is a fixed capture value of each revision, so the generator holds the netlist to it. The manufacturer code
-is given as the netlist holds it, since it is changed only by a revision for a chip's own code (Integration notes,
-section Revisions).
+IDCODE and its manufacturer code are fixed capture values of each revision, which its patch sets in the facts, so
+the generator holds the netlist to them (Integration notes, section Revisions).
 
 Format
 ------

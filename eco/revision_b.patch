@@ -13,7 +13,7 @@
       - 12 bits, below
 --- a/doc/test_access.rst
 +++ b/doc/test_access.rst
-@@ -175,7 +175,7 @@
+@@ -174,7 +174,7 @@
     * - ``0001``, selected by Test-Logic-Reset
       - IDCODE
       - 32
@@ -22,17 +22,19 @@
     * - ``1000``
       - BIST_CTRL
       - 12
+Only in b/doc: test_access.rst.orig
 --- a/doc/test_access.toml
 +++ b/doc/test_access.toml
 @@ -50,7 +50,7 @@
      { name = "marker", lsb = 0, width = 1, capture = { constant = 1 } },
-     { name = "manufacturer", lsb = 1, width = 11, capture = { parameter = "IDCODE_MANUFACTURER" } },
+     { name = "manufacturer", lsb = 1, width = 11, capture = { constant = 0 } },
      { name = "part", lsb = 12, width = 16, capture = { constant = 0x4d46 } },
 -    { name = "version", lsb = 28, width = 4, capture = { constant = 1 } },
 +    { name = "version", lsb = 28, width = 4, capture = { constant = 2 } },
  ]
  
  [tap.registers.BYPASS]
+Only in b/doc: test_access.toml.orig
 --- a/rtl/montbard_ft.sv
 +++ b/rtl/montbard_ft.sv
 @@ -4,7 +4,7 @@

@@ -9,8 +9,10 @@ if {![string is integer -strict $manufacturer] || $manufacturer < 0 || $manufact
     error "manufacturer $manufacturer is not 11 bits"
 }
 
-# 0x7F in the low seven bits is the continuation code of the manufacturer identity, never a manufacturer.
-if {$manufacturer != 0 && ($manufacturer & 0x7f) == 0x7f} { error "manufacturer $manufacturer ends in the code 0x7f" }
+# Bits 6:0 of the field hold the manufacturer's code and bits 10:7 its bank. 0x7F is the continuation code and
+# names no manufacturer; 0 is kept only as the placeholder of the whole field.
+if {($manufacturer & 0x7f) == 0x7f} { error "manufacturer code [format 0x%03x $manufacturer] ends in 0x7f" }
+if {$manufacturer != 0 && ($manufacturer & 0x7f) == 0} { error "manufacturer code [format 0x%03x $manufacturer] ends in 0" }
 
 set targets {}
 for {set index 0} {$index < 4} {incr index} {

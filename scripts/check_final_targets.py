@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the routed design to the specification's Vt share, M7 reservation and reported scan chain length."""
+"""Hold the routed design to the specification's Vt share, M7 reservation, reported scan chain length and IDCODE
+pairs."""
 
 import argparse
 import re
@@ -8,6 +9,10 @@ from pathlib import Path
 
 SLVT_SHARE = 0.35
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+ID_CELL = re.compile(r"u_tap\.g_(version|manufacturer)\\?\[(\d+)\\?\]\.u_bit\.u_(high|low)$")
+ID_LAYERS = {"M1", "M2", "M3"}
+ID_VIAS = {"VIA12", "VIA23"}
+ID_PAIRS = 15
 
 
 def section(text, name):
@@ -67,6 +72,52 @@ def main():
         print("longest chain %s flops, SCAN_CHAIN_LENGTH %s" % (longest.group(1), parameter.group(1)))
         if longest.group(1) != parameter.group(1):
             misses.append("SCAN_CHAIN_LENGTH %s, stitched %s" % (parameter.group(1), longest.group(1)))
+
+    # IDCODE PAIRS
+    # Each pair is fixed, its bit's net is on one cell, and that net keeps to M1 to M3, so that a revision moves
+    # it without touching an upper layer.
+    fixed = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(\w+)", section(final, "COMPONENTS"), re.M):
+        cell = ID_CELL.search(match.group(1))
+        if cell:
+            fixed[(cell.group(1), int(cell.group(2)), cell.group(3))] = match.group(3)
+    values = {"version": 0, "manufacturer": 0}
+    bit_nets = 0
+    for key, status in sorted(fixed.items()):
+        if status != "FIXED":
+            misses.append("IDCODE cell %s[%d] %s is %s, not FIXED" % (key + (status,)))
+    loaded = {}
+    for net in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section(final, "NETS"), re.M | re.S):
+        pins = re.findall(r"\( (\S+) (\w+) \)", net.group(2).split("+")[0])
+        drivers = [ID_CELL.search(inst) for inst, _ in pins]
+        drivers = [cell for cell in drivers if cell]
+        if not drivers:
+            continue
+        if len(drivers) > 1:
+            misses.append("IDCODE net %s is driven by %d tie cells" % (net.group(1), len(drivers)))
+            continue
+        if len(pins) < 2:
+            continue
+        field, index, cell = drivers[0].group(1), int(drivers[0].group(2)), drivers[0].group(3)
+        loaded.setdefault((field, index), []).append(cell)
+        values[field] |= (cell == "high") << index
+        bit_nets += 1
+        layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", net.group(2)))
+        vias = set(re.findall(r"\) (VIA\w+)", net.group(2)))
+        if not layers:
+            misses.append("IDCODE bit net %s (%s[%d]) has no wire" % (net.group(1), field, index))
+        if layers - ID_LAYERS or vias - ID_VIAS:
+            misses.append("IDCODE bit net %s (%s[%d]) on %s" % (net.group(1), field, index,
+                                                                ", ".join(sorted((layers - ID_LAYERS) | (vias - ID_VIAS)))))
+    if len(fixed) != 2 * ID_PAIRS:
+        misses.append("%d IDCODE tie cells, not %d" % (len(fixed), 2 * ID_PAIRS))
+    for pair, cells in sorted(loaded.items()):
+        if len(cells) != 1:
+            misses.append("IDCODE %s[%d] has its bit on %d cells" % (pair + (len(cells),)))
+    if len(loaded) != ID_PAIRS:
+        misses.append("%d IDCODE pairs drive a load, not %d" % (len(loaded), ID_PAIRS))
+    print("IDCODE pairs: %d cells, %d bit nets, version %d, manufacturer 0x%03x"
+          % (len(fixed), bit_nets, values["version"], values["manufacturer"]))
 
     for line in misses:
         print("MISS", line)

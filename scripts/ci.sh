@@ -4,7 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 steps=(test-model signoff-quick place check-place check-floorplan scan-check-placed reset-check-placed signoff-early equivalence
-       views signoff-rebuilt scan-check-final tap-bist-check-final check-views-sdc check-timing-model check-final-targets)
+       views signoff-rebuilt scan-check-final tap-bist-check-final check-views-sdc check-timing-model check-final-targets
+       signoff-quick-revision revision revision-check-tap-bist-check-final)
 passed=0
 failed=0
 failures=()

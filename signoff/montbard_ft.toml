@@ -129,6 +129,14 @@ says = "MISS SCAN_CHAIN_LENGTH 0,"
 release = true
 needs = ["$build/results/asap7/montbard_ft/base/3_place.def"]
 
+[[fault]]
+name = "idcode_net_layer"
+build = "python3 tests/cases/break_id_nets.py $build/results/asap7/montbard_ft/base/6_final.def $build/results/asap7/montbard_ft/base/6_final.def"
+command = "make check-final-targets BUILD=$build -o $build/results/asap7/montbard_ft/base/3_place.def -o $build/results/asap7/montbard_ft/base/6_final.gds"
+says = "MISS IDCODE bit net"
+release = true
+needs = ["$build/results/asap7/montbard_ft/base/3_place.def", "$build/results/asap7/montbard_ft/base/6_final.def", "$build/reports/asap7/montbard_ft/base/scan_chains.txt"]
+
 # Checks of the released views
 [[fault]]
 name = "timing_model_arc"
@@ -165,3 +173,8 @@ built = "$build/views/montbard_ft.lef"
 [[rebuilt]]
 committed = "views/montbard_ft_*.lib"
 built = "$build/views/montbard_ft_*.lib"
+
+# The table of IDCODE pairs in the Integration notes is the floorplan script's own.
+[[rebuilt]]
+committed = "doc/id_cells.rst"
+built = "$build/id_cells.rst"
