@@ -52,6 +52,7 @@ revision-synth: $(REVISION_SOURCE)/design.json
 # METAL-ONLY ECO
 # Starts from revision A's final database; only the moved bits' nets are routed again.
 $(REVISION_BUILD)/stamps/revision.sha: $(RESULTS)/6_final.gds FORCE
+	@mkdir -p $(dir $@)
 	$(call update_stamp,$(RESULTS)/6_final.odb $(REVISION_SCRIPT) flow/config.mk flow/layout.mk,$(PNR_EXE) -version; \
 		echo '$(REVISION_VERSION) $(REVISION_MANUFACTURER)')
 
