@@ -76,11 +76,15 @@ $(REVISION_RESULTS)/6_final.gds: $(REVISION_RESULTS)/6_1_fill.odb
 revision-layout: $(REVISION_RESULTS)/6_final.gds
 
 # VIEWS
-# The views' rules run on the revision's build folder and never reach back to its layout.
-
-revision-views: $(REVISION_RESULTS)/6_final.gds $(REVISION_SOURCE)/design.json
+# The views' rules run on the revision's build folder and never reach back to its layout. They take its final
+# files as old, so the views of an earlier revision layout are removed first.
+$(REVISION_BUILD)/views.done: $(REVISION_RESULTS)/6_final.gds $(REVISION_SOURCE)/design.json
+	rm -rf $(REVISION_BUILD)/views $(REVISION_BUILD)/parasitics.spef $@
 	$(MAKE) --no-print-directory views BUILD=$(REVISION_BUILD) TEST_ACCESS_FACTS=$(REVISION_SOURCE)/doc/test_access.toml \
 		$(REVISION_OLD)
+	touch $@
+
+revision-views: $(REVISION_BUILD)/views.done
 
 revision: revision-synth revision-views
 
