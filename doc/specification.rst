@@ -592,8 +592,11 @@ and its channels.
 The floorplan script finds the cells by name (``u_tap.g_version[i].u_bit`` and ``u_tap.g_manufacturer[i].u_bit``),
 places each at its slot in the orientation of its row, marks it FIXED and dont_touch, and marks the output nets
 dont_touch, so that placement, tie repair and timing repair leave them. It writes the table of places that the
-Integration notes include. With the capture logic placed beside the group, a bit's net is a short wire on M1 to M3,
-and the free space between the pairs lets either cell's pin be reached without crossing another pair.
+Integration notes include. The bit nets keep to M2 and M3 (the router's layer range for those nets, kept in the
+database), so a bit's net is a short wire on M1 to M3 (8.8 um at most). Placement blockages cover every free site
+of the group and one row pitch (0.54 um) around it, so that no other cell's pins or wires take the group's M2 and
+M3 tracks and a reroute finds either cell's pin free. Without them, a trial revision that moved 14 bits also
+rerouted a neighbouring net of the capture logic onto M4 (runs record Metal-programmable IDCODE).
 
 Routing layers
 ~~~~~~~~~~~~~~
