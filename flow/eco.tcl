@@ -238,6 +238,16 @@ for {set round 1} {$round <= 3 && ![::margins_met $slacks]} {incr round} {
 }
 
 # FILL
+# The IDCODE group's keep-out is the only hard placement blockage. Fill is kept out of blockages, so the keep-out
+# goes first: left empty, its sites cut the pairs' n-wells off the rows' taps.
+set keepout 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} continue
+    odb::dbBlockage_destroy $blockage
+    incr keepout
+}
+if {!$keepout} { error "no IDCODE keep-out found before fill" }
+puts "IDCODE keep-out: $keepout blockages removed before fill"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
