@@ -188,27 +188,27 @@ cross the M7 bands or the macro row, and a revision with every bit changed.
      - severity
      - fix or reason for none
      - covered by
-   * - M1
+   * - I1
      - Nothing bounded the manufacturer code. ``0x07F``, or any value whose bits 7 to 1 are all ones (``0x7FF``, every
        bit changed), is the continuation code that names no manufacturer. Revision A's 0 names none either.
      - medium
      - ``flow/revision.tcl`` refuses a code whose low seven bits are 0x7F, or 0 under a non-zero bank. The Integration
        notes call 0 a placeholder that a shipped chip must replace, and give the field's layout.
      - the ECO's own check (seen to refuse 0x7FF and 0x080); Integration notes, Revisions
-   * - M2
+   * - I2
      - The part number 0x4d46 stays fixed while a chip puts its own manufacturer code in bits 11 to 1, so the part may
        clash with one of the code owner's own parts.
      - medium
      - None in the block: the Integration notes ask the code's owner to hold 0x4d46 free for this block. Making the
        part number programmable too would add 16 pairs for a choice the chip makes once.
      - Integration notes, Revisions
-   * - M3
+   * - I3
      - The changed plan did not say that Test-Logic-Reset selects IDCODE and that bit 0 leaves first.
      - low
      - Stated in the Interface (TAP); the testbench reads IDCODE after a TMS reset without an instruction scan and
        again by instruction, all 32 bits with ``!==``.
      - ``+test=tap`` on the RTL and in gate simulation, on both revisions
-   * - M4
+   * - I4
      - A bad edit at a pair: the bit left on its old cell, a pin of the wrong name, or both cells' outputs joined to
        one net (a short through two tie devices). LVS and the frozen check cannot see these, since netlist and GDS come
        from one edited database.
@@ -217,7 +217,7 @@ cross the M7 bands or the macro row, and a revision with every bit changed.
        on a pair whose bit is on both cells, on neither, or on a net joined to both, before and after the edit.
        ``check-final-targets`` repeats it on the final DEF.
      - the fault ``revision_bit_left`` (sign-off ``equiv`` fails); ``make check-final-targets`` on both revisions
-   * - M5
+   * - I5
      - The target value is held in three places (make variables, the patch's parameter, the testbench and facts). A
        testbench that computed its expectation from the parameter would pass a wrong patch.
      - low
@@ -225,22 +225,22 @@ cross the M7 bands or the macro row, and a revision with every bit changed.
        against a value of its own. The make variables and the patch are tied by the equivalence check against the
        patched RTL.
      - sign-off ``equiv`` and ``rtl``; ``+test=tap``; the TAP check against the revision's description
-   * - M6
+   * - I6
      - If synthesis carried a tie cell's constant past the cell, a bit net could be left without a real load, and a
        revision would change nothing.
      - medium
      - Each bit net has one or two loads in the capture logic and none is a tie cell (placed design, runs record Metal-
        programmable IDCODE). ``check-final-targets`` fails on a pair with no loaded net.
      - ``make check-final-targets``; the frozen check's ``nets_rerouted``; revision B reads version 2 in the TAP check
-   * - M7
+   * - I7
      - Tie repair deletes a tie cell without a load and replaces a loaded one by copies at its loads, so a pair could
        lose its spare cell or be renamed before the floorplan script finds it.
      - medium
      - The pairs are RVT cells, which the flow's tie repair does not take (it works on the LVT tie cells), and they are
        dont_touch from synthesis on. The scan stitch's clean-up of unused ties now skips dont_touch cells; it had
-       removed the spare cells on the first build. The floorplan script fails unless it places exactly 30 cells.
+       stopped on the spare cells (ODB-0362) on the first build. The floorplan script fails unless it places exactly 30 cells.
      - floorplan script's count; ``make check-final-targets`` (30 fixed cells)
-   * - M8
+   * - I8
      - A long bit net: nothing places the capture logic beside the group, so the router may take a bit net over M4 or
        M5 in revision A. A correct revision must then remove that wire, and the frozen rule (nothing changed from V3
        up) fails. M7 is no way out, since the group lies under the reserved band of ``u_table2_way1``.
@@ -249,44 +249,45 @@ cross the M7 bands or the macro row, and a revision with every bit changed.
        reroute; the longest is 8.8 um. ``check-final-targets`` fails on a bit net with wire or vias outside M1 to M3.
        On the first build, before the range, one bit net used M4.
      - ``make check-final-targets`` (fault ``idcode_net_layer``); frozen check, layers V3 to M9
-   * - M9
+   * - I9
      - The space between the pairs is not reserved, so a reroute may need a track that a neighbour holds, and the
-       router would move that neighbour.
+       router would move that neighbour. Seen: a trial revision that moved 14 bits also rerouted a net of the capture
+       logic onto M4.
      - medium
-     - None beyond the check: revision B rerouted its two nets alone. A placement blockage over the gaps or pre-drawn
-       stubs over both pins would fix the tracks, at a cost in the TAP's area.
-     - frozen check's ``nets_rerouted`` and layer comparison
-   * - M10
+     - Placement blockages cover every free site of the group and one row pitch around it, and the ECO removes
+       them before fill. The same trial revision then rerouted its 14 nets alone, with no change from V3 up.
+     - frozen check's ``nets_rerouted`` and layer comparison; runs record Metal-programmable IDCODE
+   * - I10
      - "No more rerouted nets than changed bits" had no definition; two bits swap the pins of four nets.
      - low
      - Sign-off counts nets whose wires changed, which is 2 for revision B; the spare nets carry no wire.
      - frozen check's ``nets_rerouted``
-   * - M11
+   * - I11
      - Patterns made on revision A expect its IDCODE bits; on revision B a good part miscompares. The tie-value faults
        of the changed bits swap between testable and tied.
      - medium
      - The Integration notes say that a pattern set belongs to one revision and must be simulated again on that
        revision's netlist. Chains, order and lockup latches are the same in both.
      - Integration notes, Revisions; scan flush on both netlists
-   * - M12
+   * - I12
      - The revision patch did not name the test access description, so revision B's TAP check would hold its netlist to
        revision A's IDCODE.
      - low
      - The description is generated from each revision's netlist and the patched facts (``doc/test_access.toml`` is in
        the patch).
      - the TAP check on revision B's netlist against its own description
-   * - M13
+   * - I13
      - No rule covered the 15 spare nets, each with a driver and no load.
      - low
      - None needed in sign-off: its structure check passes them. The Integration notes describe them, and LVS takes
        each as a net of one pin.
      - sign-off ``structure`` and ``lvs`` on both revisions
-   * - M14
+   * - I14
      - The revision was not held to the delivered views, so a chip might have to integrate the block again.
      - low
      - Revision B's sign-off holds its rebuilt LEF and timing models to the committed ones.
      - sign-off ``rebuilt`` of revision B
-   * - M15
+   * - I15
      - The hand-off had no procedure for a chip that wants its own code.
      - low
      - The Integration notes give the steps, the make variables, the configuration to copy and what its sign-off must

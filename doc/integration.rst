@@ -10,18 +10,12 @@ Specification.
 Status
 ------
 
-Release 1.0 is the layout of commit f68fc62. Its release sign-off, run from a clean checkout, ended SIGNOFF PASS and
-the project's own final checks passed (runs record Release sign-off). The layout of commit d19bc9a follows it: the
-die, the core, every pin and so the LEF are release 1.0's, while the scan chains are ordered again after the clock
-tree, so the chain order in the test access description, the netlist, the SPEF and the timing models are new. Its
-whole sign-off ended SIGNOFF PASS (runs record Global routing, second part), and it is released as 1.1: the
-release sign-off of commit 3970352, run from a clean checkout, ended SIGNOFF PASS with every fault caught, and the
-project's final checks passed. The layout of commit 2000543 keeps release 1.1's outline, pins and LEF; the macro
-grid's via stacks over the macros are lower, and the post-route ECO extracts as sign-off does, so the netlist, SPEF
-and timing models are new again, and so is the chain order of the test access description in all 24 chains. Its
-whole sign-off ended SIGNOFF PASS (runs record ECO parasitics), and it is released as 1.2: the release sign-off of
-commit f675c8c, run from a clean checkout, ended SIGNOFF PASS with every fault caught, and the project's final
-checks passed. The hand-off views below are built from the layout by ``make views``, and two clean builds give the
+Release 1.3 holds two revisions of the block, built from one checkout. Revision A is the layout of the RTL, with
+the IDCODE version and manufacturer code now in metal-programmable tie-cell pairs; revision B is a metal-only ECO
+on revision A's routed database that sets the version to 2 (Revisions below). Both keep release
+1.2's die, core, pins and LEF, and share one set of timing models. The timing models, netlist and SPEF are new, and
+so is the chain order of the test access description. Releases 1.0 to 1.2 were the layouts of commits f68fc62,
+d19bc9a and 2000543. The hand-off views below are built from the layout by ``make``, and two clean builds give the
 same files.
 
 Ports and clocks
@@ -147,8 +141,9 @@ The Interface, section Resets, gives what each port sees during and after each r
 Hand-off views
 --------------
 
-``make views``, which is also the Makefile's default, builds every view from a clean checkout and the installed
-tools, and collects them in ``build/flow/views``. The LEF abstract and the three Liberty files are also committed in
+``make``, the Makefile's default, builds every view of both revisions from a clean checkout and the installed
+tools, and collects them in ``build/flow/views`` (revision A) and ``build/revb/views`` (revision B). The release's
+contents are listed in the Release notes. The LEF abstract and the three Liberty files are also committed in
 ``views/`` as the released views, and ``make release-views`` refreshes them from a build. Sign-off holds the
 committed copies to the rebuilt ones. The other views are large and are not committed.
 
@@ -186,8 +181,8 @@ Hand-off views, Release sign-off and Global routing, second part. Three points m
   The chip's own cell derates must therefore reach the block's instance, or the ``clk`` outputs read about 25 to
   30 ps early at the slow corner.
 - Each input port drives one buffer or inverter placed beside its pin, so a port's load is one cell input. The
-  models ask for up to 6 ps more hold than the block needs on ``req_valid`` at the slow corner, which errs on the
-  safe side.
+  models match the block within 5 ps at every port and corner with no explained difference (0.9 ps at most on
+  release 1.2's layout, runs record Timer correlation).
 - In shift, the kit's clock-gate cell has a clock arc that holds only with its test enable low, and a timer that
   keeps that condition leaves every register behind a clock gate unclocked. The chip's timing of shift needs a
   run-time copy of the cell's Liberty without the condition, as ``tools/views.mk`` makes for the read-back check.
@@ -268,9 +263,10 @@ crosses clocks. It runs from the two falling-edge TAP flops through the other ``
 ``apb_pclk`` flops and a second lockup latch into the ``clk`` flops. Each latch is transparent while its launching
 clock is low, so these two crossings tolerate about 4.5 ns of skew either way at the 10 ns shift period. The bound
 is set at the head of chain 0, where ``scan_in[0]``, timed against ``clk`` at 40% of the period, is sampled on the
-falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 715 ps at FF and 726 ps at SS. The other
+falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 718 ps at FF and 730 ps at SS. The other
 23 chains are clocked by ``clk`` alone. Outside shift the clocks are asynchronous and have no skew bound. The
-figures are those of the runs record ECO parasitics, on the layout of commit 2000543.
+figures come from ``make timing-excerpt`` on the layout of revision A at commit e76c512; revision B changes no
+clock or scan path.
 
 Revisions
 ---------

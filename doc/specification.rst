@@ -695,7 +695,10 @@ to 4.6 ps above sign-off's, so it repairs hold to 10 + 5 = 15 ps. Its extracted 
 sign-off's near every failing endpoint, so setup keeps a margin of 0 (runs record Post-route ECO on extracted
 parasitics). Those readings came from the layout tool's own extraction, which carries 8.4% more net capacitance
 than sign-off's. The ECO now extracts as sign-off and the hand-off SPEF do (``flow/write_parasitics.tcl``), and its
-hold at FF equals sign-off's within 0.1 ps; the 15 ps margin is kept (runs record ECO parasitics).
+hold at FF equals sign-off's within 0.1 ps; the 15 ps margin is kept (runs record ECO parasitics). Its setup at SS
+still read 7.7 ps below sign-off's, because the layout tool timed two inputs of one gate on one net as switching
+together. With that set as sign-off times it, the ECO's setup equals sign-off's within 0.1 ps (runs record Timer
+correlation).
 
 The clock tree is built with a skew bound of 30 ps and the macros on their own branch, and only the three clock
 roots get the double-spaced routing rule: the window's 25 gated trees start where their gates stand together, and

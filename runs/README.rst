@@ -197,3 +197,21 @@ stage. The record of each run is the ``.rst`` file of its name.
      - none after 4 extra passes
      - 0 router, 0 deck markers judged
      - 9,604
+   * - r21_timer_correlation
+     - 3f3946e
+     - the ECO's and sign-off's timing of one path on a copy of release 1.2's build
+     - +38.6 (ECO, from +30.9)
+     - 0
+     - +15.0
+     - not rerouted
+     - not rerouted
+     - 9,604
+   * - r22_metal_idcode
+     - e76c512
+     - GDS, views and whole sign-off of revisions A and B, trial revision of 14 bits
+     - +32.9
+     - 0
+     - +15.0
+     - 3 tracks after 6 extra passes
+     - 0 router, 0 deck markers judged
+     - 9,718

@@ -175,14 +175,14 @@ Change
 The setting is the layout tool's own, so it goes in ``tools/``, and the two scripts take it by a variable:
 
 1. ``tools/timer.tcl`` (new): the layout tool's command that times inputs carrying one signal one at a time.
-2. ``flow/eco.tcl``, after ``source $::env(SET_RC_TCL)`` (line 32), and ``flow/write_timing_view.tcl``, after
-   ``read_spef`` (line 6): ``if {[info exists ::env(TIMER_SETTINGS)]} { source $::env(TIMER_SETTINGS) }``.
+2. ``flow/eco.tcl``, after ``source $::env(SET_RC_TCL)``, and ``flow/write_timing_view.tcl``, after
+   ``read_spef``: ``source $::env(TIMER_SETTINGS)``, which stops the script if the variable is missing.
 3. ``tools/layout.mk``: ``TIMER_SETTINGS=$(abspath tools/timer.tcl)`` in the ECO's call, and
    ``tools/timer.tcl`` in the ECO's stamp. ``tools/views.mk``: the same variable in the timing model's call, and
    the file among that target's inputs.
 4. ``scripts/timing_model_differences.tsv``: the ``req_valid`` row is no longer needed.
 
-These were run as patched copies on the copy of the build; the project's files are unchanged by this record.
+These were first run as patched copies on a copy of the release 1.2 build, and then made in the project.
 
 The ECO with the change, from the same ``5_route_pre_eco.odb``, gave in ``eco.txt``::
 
@@ -195,6 +195,14 @@ without the change, which gave the build's SPEF exactly, 493 lines of its SPEF d
 equal (142.968 pF). Sign-off's timing session, rebuilt as above, read on that layout
 +38.58 ps setup and +28.04 ps hold at SS, and +212.54 ps setup and +15.04 ps hold at FF in ``func``, the figures of
 the release layout. The ECO's setup margin stays 0, and its extracted setup now reads as sign-off's.
+
+On the next layout
+------------------
+On the layout with the IDCODE pairs (runs record Metal-programmable IDCODE), the first built with the change, the
+ECO read +32.8 ps setup at SS and +15.0 ps hold at FF, and sign-off +32.9 ps and +15.0 ps. The timing models
+matched the flat block at every port and corner with no explained difference::
+
+    timing model slow: PASS (0 faults, 0 explained differences, tolerance 5 ps)
 
 Not checked
 -----------
