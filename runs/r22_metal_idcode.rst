@@ -34,7 +34,8 @@ Four faults were found on the way, each on a build:
 
   The post-route ECO now removes the keep-out before it places fill; only fill changed.
 
-The ECO on the final layout read +32.8 ps setup at SS and +15.0 ps hold at FF, against sign-off's +32.9 ps and
+The layout with the keep-out, built in a clone at four threads, gave the same final DEF as the project's build at
+eight (e8bb6f6a6023). The ECO on the final layout read +32.8 ps setup at SS and +15.0 ps hold at FF, against sign-off's +32.9 ps and
 +15.0 ps (runs record Timer correlation). Global routing ended with 3 tracks over the adjusted capacity on 3 gcell
 edges, all with free tracks, after 6 extra passes; release 1.2's layout ended with none after 4. The overflow of the
 first routes was 15,980 tracks (10,831 on release 1.2; 12,502 on the first build with the pairs). The edges are
