@@ -12,7 +12,8 @@ Status
 
 Release 1.3 holds two revisions of the block, built from one checkout. Revision A is the layout of the RTL, with
 the IDCODE version and manufacturer code now in metal-programmable tie-cell pairs; revision B is a metal-only ECO
-on revision A's routed database that sets the version to 2 (Revisions below). Both keep release
+on revision A's routed database that sets the version to 2 (Revisions below). The release sign-off of commit 31d3ab1, run from a clean checkout, ended
+SIGNOFF PASS for both revisions with every fault caught, and the project's final checks passed on both. Both keep release
 1.2's die, core, pins and LEF, and share one set of timing models. The timing models, netlist and SPEF are new, and
 so is the chain order of the test access description. Releases 1.0 to 1.2 were the layouts of commits f68fc62,
 d19bc9a and 2000543. The hand-off views below are built from the layout by ``make``, and two clean builds give the

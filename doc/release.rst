@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Release 1.3 holds two revisions of montbard_ft, both built by ``make`` from that
+Release 1.3 is commit 31d3ab1. It holds two revisions of montbard_ft, both built by ``make`` from that
 checkout, and both signed off by ``make signoff`` (runs record Metal-programmable IDCODE).
 
 .. list-table:: Revisions

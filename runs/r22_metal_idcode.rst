@@ -182,6 +182,20 @@ recorded again for revision A and holds revision B's figures under ``montbard_ft
 ``tap_tck`` may lead ``clk`` by 718 ps at FF and 730 ps at SS in shift (``make timing-excerpt``); the 0.7 ns
 requirement of the Integration notes stands.
 
+Release sign-off
+----------------
+
+``make signoff`` in a clean clone of commit cd694d4 built both revisions with the recorded final DEFs
+(ea884c81277a and b13edf3389ac), and revision B ended SIGNOFF PASS, but revision A's release-only fault
+``chain_length_placeholder`` ended as an error: its patch named the line that ``IDCODE_VERSION`` now follows and
+did not apply. With the patch mended (commit 31d3ab1), the release sign-off from a clean clone ended::
+
+    SIGNOFF PASS montbard_ft: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS montbard_ft-revb: 32 passed; not applicable: antenna, levels
+
+with 20 of 20 faults caught and the record held (23 of 23) for revision A, the fault ``revision_bit_left`` caught
+and the record held for revision B, and every final check of the project passed on both builds, in 48 minutes.
+
 Not checked
 -----------
 

@@ -20,7 +20,7 @@ sections Identification code and Revisions; Integration notes, section Revisions
 Figures of revision A come from the whole sign-off of commit 6720551 with `--record` (record
 `runs/r22_metal_idcode.rst`), whose layout differs from the released one in fill alone, and from the project's
 final checks; figures of revision B from the whole sign-off of its configuration with `--record`. The release
-sign-off from a clean checkout is under Status. Slack and
+sign-off of commit 31d3ab1 from a clean checkout held every recorded figure of both within 2%. Slack and
 power through the SRAM macros rest on their typical-only timing model and are estimates.
 
 | target | specification | revision A | revision B | source |
@@ -63,10 +63,15 @@ Closed:
   with that off (`tools/timer.tcl`) the ECO reads sign-off's slack within 0.1 ps, and the timing models match the
   block at every port and corner with no explained difference (`runs/r21_timer_correlation.rst`). The `tap_tms`
   difference had already gone; the derate explanation did not hold.
-- **Release 1.3**: its release sign-off of both configurations from a clean checkout had not ended when this
-  was written; until it passes, release 1.2 stands.
-- CI (`.ci/run`, which calls `make ci`) passed all 19 steps on a clean clone of commit 6720551 with an empty HOME
-  in 25 minutes, revision B's quick groups, ECO and TAP check included.
+- **Release 1.3** is signed off: `make signoff` in a clean clone of commit 31d3ab1, with the lock beside it,
+  built both revisions (the same final DEFs as the recorded builds, ea884c81277a and b13edf3389ac) and ended
+  SIGNOFF PASS for `montbard_ft` (31 checks, 20 of 20 faults caught, record 23 of 23 within 2%) and for
+  `montbard_ft-revb` (32 checks, its fault caught, record held), with the project's final checks passed on both, in
+  48 minutes. The first release run, of commit cd694d4, failed one release-only fault whose patch no longer
+  applied to the top's parameter list; 31d3ab1 mends the patch. Later commits change documents only.
+- CI (`.ci/run`, which calls `make ci`) passed all 19 steps on a clean clone of commit 7ac0f68 with an empty HOME
+  in 25 minutes, revision B's quick groups, ECO and TAP check included; later commits change documents, records
+  and one fault patch.
 - Releases 1.2, 1.1 and 1.0 were the layouts of commits 2000543, d19bc9a and f68fc62, signed off by the release
   sign-offs of commits f675c8c, 3970352 and 5c3fca7.
 - The layout is repeatable: two clean builds give the same final DEF, netlist, views and reports byte for byte
