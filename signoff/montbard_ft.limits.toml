@@ -82,9 +82,6 @@ against = "pin"
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
-
 [[goal]]
 figure = "bench_throughput_permille"
 min = 900

@@ -1,0 +1,112 @@
+# The 1.25 GHz grade: the same block, function, outline, pins, test and power targets as the 1.125 GHz grade,
+# with the core clock at 800 ps at SS in func, capture and bist. Uncertainty and port budgets keep their
+# absolute figures: the clock's jitter, the channel to the parser and the action stage's input do not scale.
+kind = "block"
+kit = "asap7"
+cells = 92000
+
+[limits]
+ir_drop_pct = 2.4
+
+[timing]
+max_delay_ns = 0.8
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture", "bist"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "apb_pclk"
+modes = ["func", "capture", "bist"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.12]
+
+[[timing.clock]]
+name = "tap_tck"
+modes = ["func", "capture", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.6]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func", "capture", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "pin"
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_throughput_permille"
+min = 900
+
+[[goal]]
+figure = "bench_lookup_rate_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_chain_step_cycles"
+max = 2
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 20000
+
+# OUTLINE
+# 1.5:1 at 52% starting utilization, as sized from the netlist at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 42600
