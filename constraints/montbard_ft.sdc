@@ -3,6 +3,11 @@
 
 set shift [expr {$sdc_mode eq "shift"}]
 
+# The core period of the grade. A grade's own mode files set it before sourcing this file.
+if {![info exists core_period]} {
+    set core_period 889
+}
+
 # CLOCKS
 if {$shift} {
     # The tester drives all three clocks from one 10 ns source in shift, so they are timed together.
@@ -12,7 +17,7 @@ if {$shift} {
     set_clock_uncertainty -setup 27 [get_clocks clk]
     set_clock_uncertainty -setup 300 [get_clocks {apb_pclk tap_tck}]
 } else {
-    create_clock -name clk -period 889 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name apb_pclk -period 4000 [get_ports apb_pclk]
     create_clock -name tap_tck -period 20000 [get_ports tap_tck]
     set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -71,7 +76,7 @@ set tester_budget 4000
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
 # rst_n and apb_presetn are asserted at any time and pass two-flop synchronizers, so they are bounded instead of timed
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # No hold check on the asynchronous resets
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
@@ -132,14 +137,14 @@ set_output_delay -clock tap_tck -min 0 $tap_outputs
 # the core period from the registers' mean clock arrival outside shift.
 set scan_inputs [get_ports scan_in[*]]
 set scan_outputs [get_ports scan_out[*]]
-set scan_budget [expr {$shift ? $tester_budget : 356}]
+set scan_budget [expr {$shift ? $tester_budget : round(0.4 * $core_period)}]
 if {$shift || $sdc_mode eq "flow"} {
     set_input_delay -clock clk -max $scan_budget $scan_inputs
     set_input_delay -clock clk -min 0 $scan_inputs
 } else {
     set_input_delay -clock clk 0 $scan_inputs
     # scan_en is 0 here, so scan_in reaches only the chain heads' deselected SI pins and is bounded as a static pin.
-    set_max_delay 889 -ignore_clock_latency -from $scan_inputs
+    set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
     # No hold check on scan_in outside shift
     set_false_path -hold -from $scan_inputs
 }
@@ -157,7 +162,7 @@ if {$sdc_mode eq "flow"} {
     # between shift and capture, 4 ns after a rising edge of the 10 ns shift clocks, and settles before the next
     # (Interface, Ports; Integration notes, Scan and TAP). Both are bounded to one core period from the pin, well
     # inside the 6 ns that the shift timing leaves scan_en before the next edge.
-    set_max_delay 889 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {test_mode scan_en}]
     # No hold check on the static test pins. A change of scan_en comes 4,000 ps after the edge, and the latest
     # clock arrival at a flop or clock gate is under 400 ps at SS, so hold holds by more than 3.5 ns.
     set_false_path -hold -from [get_ports {test_mode scan_en}]
@@ -173,7 +178,7 @@ if {$shift} {
     set gate_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
     # The request and APB inputs feed only D pins and one gate enable, which shift never samples, so they are
     # bounded as static pins there.
-    set_max_delay 889 -ignore_clock_latency -from [concat $request_inputs $apb_inputs] -to [concat $scan_data_pins $gate_enable_pins]
+    set_max_delay $core_period -ignore_clock_latency -from [concat $request_inputs $apb_inputs] -to [concat $scan_data_pins $gate_enable_pins]
     # No hold check from the request and APB inputs in shift
     set_false_path -hold -from [concat $request_inputs $apb_inputs] -to [concat $scan_data_pins $gate_enable_pins]
     foreach clock {clk apb_pclk tap_tck} {
@@ -188,19 +193,19 @@ if {$shift} {
 # stable by a synchronized handshake, so it is bounded to one core period and has no hold check.
 if {!$shift} {
     # Core to APB: acknowledge and read data
-    set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
     # Core to APB: no hold check across the asynchronous crossing
     set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
     # APB to core: request and held command
-    set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
     # APB to core: no hold check across the asynchronous crossing
     set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
     # Core to TAP: BIST status into the TAP's synchronizers
-    set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
     # Core to TAP: no hold check across the asynchronous crossing
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
     # TAP to core: update levels and held scan controls
-    set_max_delay 889 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
     # TAP to core: no hold check across the asynchronous crossing
     set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 }

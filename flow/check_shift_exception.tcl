@@ -5,7 +5,7 @@
 foreach file $::env(LIB_FILES) { read_liberty $file }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc $::env(SDC_DIR)/shift.sdc
 
 # The port behind a pin through buffers and inverters, with the count of inversions
 proc ::enable_source {pin} {

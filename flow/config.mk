@@ -8,7 +8,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 # SYNTHESIS
 # The netlist comes from the synthesis step of tools/tools.mk; the flow starts at the floorplan.
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/montbard_ft.sv
-export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE = $(abspath $(SDC_DIR))/flow.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 

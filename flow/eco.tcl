@@ -107,7 +107,7 @@ proc ::sta::scenes {} { list [sta::cmd_scene] }
 foreach mode $modes {
     foreach corner $corners {
         set_mode ${mode}_$corner
-        read_sdc constraints/$mode.sdc
+        read_sdc $::env(SDC_DIR)/$mode.sdc
         set_propagated_clock [all_clocks]
     }
 }

@@ -11,7 +11,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
-export LAYOUT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export LAYOUT_SDC = $(abspath $(SDC_DIR))/flow.sdc
 
 # TIMING REPAIR
 # Times in ps. The hold margin comes on top of the constraints' hold uncertainty at both corners.

@@ -26,7 +26,7 @@ read_spef $spef
 # The port budgets ask for the tree's mean arrival, which keeps each net's reduced model, so the parasitics are
 # read again after the constraints to reach the later loads.
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+source $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -92,7 +92,7 @@ proc clock_name {clock} {
 }
 
 # ENDPOINTS
-# found: {check {class {count estimates worst start_pin end_pin estimate}}}
+# found: {check {class {count estimates worst start_pin end_pin estimate failing}}}
 set found [dict create]
 set unclassed {}
 set lockup_lines {}
@@ -115,11 +115,12 @@ foreach {side check} {max setup min hold} {
             continue
         }
         set estimate [expr {[is_macro [instance_of $start]] || [is_macro [instance_of $finish]]}]
-        set entry {0 0 1e30 {} {} 0}
+        set entry {0 0 1e30 {} {} 0 0}
         if {[dict exists $found $check $class]} { set entry [dict get $found $check $class] }
-        lassign $entry count estimates worst worst_start worst_end worst_estimate
+        lassign $entry count estimates worst worst_start worst_end worst_estimate failing
         if {$slack < $worst} { lassign [list $slack $start_pin $end_pin $estimate] worst worst_start worst_end worst_estimate }
-        dict set found $check $class [list [incr count] [incr estimates $estimate] $worst $worst_start $worst_end $worst_estimate]
+        if {$slack < 0} { incr failing }
+        dict set found $check $class [list [incr count] [incr estimates $estimate] $worst $worst_start $worst_end $worst_estimate $failing]
 
         if {$class eq "lockup"} {
             lappend lockup_lines [format "%-5s %9.1f  %-8s -> %-8s  %s -> %s" $check $slack $launch $capture $start $finish]
@@ -145,13 +146,13 @@ puts $paths_file "mode $mode, corner $corner, design [file tail $::env(DEF)], pa
 puts $paths_file "Macro pins are timed with the typical-only model at every corner, so a slack marked estimate rests on it."
 foreach check {setup hold} {
     puts $paths_file "\n[string toupper $check]\n"
-    puts $paths_file [format "%-15s %9s %9s %8s  %s" class endpoints estimates worst "worst path"]
+    puts $paths_file [format "%-15s %9s %9s %9s %8s  %s" class endpoints failing estimates worst "worst path"]
     foreach class $classes {
         if {![dict exists $found $check $class]} continue
-        lassign [dict get $found $check $class] count estimates worst start finish estimate
+        lassign [dict get $found $check $class] count estimates worst start finish estimate failing
         set route "[get_full_name $start] -> [get_full_name $finish]"
-        puts $paths_file [format "%-15s %9d %9d %8.1f  %s%s" $class $count $estimates $worst $route [expr {$estimate ? " (estimate)" : ""}]]
-        puts $summary_file [join [list $mode $corner $check $class $count $estimates [format %.1f $worst] \
+        puts $paths_file [format "%-15s %9d %9d %9d %8.1f  %s%s" $class $count $failing $estimates $worst $route [expr {$estimate ? " (estimate)" : ""}]]
+        puts $summary_file [join [list $mode $corner $check $class $count $failing $estimates [format %.1f $worst] \
             [expr {$estimate ? "estimate" : "-"}] $route] \t]
     }
 }

@@ -8,7 +8,7 @@ foreach vt {L R SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(RESULTS)/3_place.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source flow/set_rc.tcl
 estimate_parasitics -placement
 

@@ -8,6 +8,6 @@ foreach corner {slow typical fast} {
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$::env(MODE).sdc
+read_sdc $::env(SDC_DIR)/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEWS)/montbard_ft_$::env(MODE).sdc

@@ -12,7 +12,7 @@ source $::env(TIMER_SETTINGS)
 # Setup and hold arcs take the constraints' derates, but clock-to-output arcs stay nominal, so the chip's cell
 # derates must reach the instance.
 set ::clock_tree_built 1
-read_sdc constraints/model.sdc
+read_sdc $::env(SDC_DIR)/model.sdc
 set_propagated_clock [all_clocks]
 # The model carries the tree's latency from the port, not a source latency of the chip's.
 set_clock_latency -source 0 [all_clocks]
