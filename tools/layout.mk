@@ -40,7 +40,7 @@ route: $(RESULTS)/5_route.odb
 # ECO keeps cells in place and pads only the ends that miss. ECO_SCRIPT lets a test case stand in.
 ECO_REPAIR_ARGS = -skip_cell_moves -skip_placing_again -hold_missed_only
 ECO_SCRIPT ?= flow/eco.tcl
-ECO_CONSTRAINTS = $(CONSTRAINTS) constraints/func.sdc constraints/shift.sdc
+ECO_CONSTRAINTS = $(CONSTRAINTS) $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
 
 $(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
 	$(call update_stamp,flow/eco.tcl flow/write_parasitics.tcl flow/layout.mk flow/set_rc.tcl tools/timer.tcl $(ECO_CONSTRAINTS),$(PNR_EXE) -version; $(VIEW_EXE) -version; echo '$(ECO_REPAIR_ARGS)')

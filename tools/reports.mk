@@ -15,7 +15,8 @@ EXCERPT_MODES = func shift capture bist
 EXCERPT_CORNERS = SS FF
 EXCERPT_DIR ?= $(REPORTS)/timing_excerpt
 EXCERPT_SUMMARIES = $(foreach mode,$(EXCERPT_MODES),$(foreach corner,$(EXCERPT_CORNERS),$(EXCERPT_DIR)/summary_$(mode)_$(corner).txt))
-SIGNOFF_RECORD = $(SIGNOFF_OUT)/montbard_ft
+SIGNOFF_NAME ?= montbard_ft
+SIGNOFF_RECORD = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
 # The clock gate's clock arc holds a condition on its enable and SE pins, and with scan_en cased to 1 the timer
 # drops the arc, which leaves every register behind a gate unclocked in shift. Sign-off reads the cell
@@ -31,14 +32,14 @@ $(EXCERPT_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	test $$(diff $< $@ | grep -c '^<') -gt 0
 
 timing-excerpt: $(EXCERPT_SUMMARIES)
-	{ printf 'mode\tcorner\tcheck\tclass\tendpoints\testimates\tworst_ps\tworst\tpath\n'; cat $(EXCERPT_SUMMARIES); } \
+	{ printf 'mode\tcorner\tcheck\tclass\tendpoints\tfailing\testimates\tworst_ps\tworst\tpath\n'; cat $(EXCERPT_SUMMARIES); } \
 		> $(EXCERPT_DIR)/classes.txt
 	column -t -s "$$(printf '\t')" $(EXCERPT_DIR)/classes.txt | cut -c 1-150
 
 EXCERPT_SEQ_LIBS = $(foreach corner,$(EXCERPT_CORNERS),$(filter $(EXCERPT_LIBS)/%,$(call excerpt_libs,$(corner))))
 
-$(EXCERPT_DIR)/summary_%.txt: $(RESULTS)/6_final.gds flow/report_paths.tcl $(CONSTRAINTS) constraints/func.sdc \
-		constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc $(EXCERPT_SEQ_LIBS)
+$(EXCERPT_DIR)/summary_%.txt: $(RESULTS)/6_final.gds flow/report_paths.tcl $(CONSTRAINTS) $(SDC_DIR)/func.sdc \
+		$(SDC_DIR)/shift.sdc $(SDC_DIR)/capture.sdc $(SDC_DIR)/bist.sdc $(EXCERPT_SEQ_LIBS)
 	mkdir -p $(EXCERPT_DIR)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	spef=$(SIGNOFF_RECORD)/parasitics/$$corner.spef; \

@@ -50,7 +50,9 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-CONSTRAINTS = constraints/flow.sdc constraints/montbard_ft.sdc
+SDC_DIR ?= constraints
+export SDC_DIR
+CONSTRAINTS = $(SDC_DIR)/flow.sdc constraints/montbard_ft.sdc
 LAYOUT_SCRIPTS = flow/config.mk flow/set_rc.tcl
 
 $(STAMPS)/synth.sha: FORCE
@@ -73,7 +75,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(dir $@)
 	rm -rf $(STAGES_DIR)
 	THREADS=$(THREADS) $(SYNTH_EXE) --run-record $(BUILD)/synth/run.txt tools/synth.tcl $@ $(BUILD)/synth $(STAGES_DIR) \
-		constraints/flow.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+		$(SDC_DIR)/flow.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 synth: $(NETLIST)
@@ -94,7 +96,7 @@ flow_from = $(foreach file,$(1),-o $(abspath $(RESULTS))/$(file))
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC_DIR)/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb
 	$(FLOW) clean_floorplan
 	$(FLOW) floorplan
@@ -129,7 +131,7 @@ placed-netlist: $(RESULTS)/3_place.v
 # mode is checked before the target fails. CHECK_DATABASE and CHECK_SDC_DIR let a test case stand in.
 CHECK_MODES = func shift capture bist flow
 CHECK_DATABASE ?= $(RESULTS)/3_place.odb
-CHECK_SDC_DIR ?= constraints
+CHECK_SDC_DIR ?= $(SDC_DIR)
 CHECK_DIR ?= $(REPORTS)/checks
 
 check-place: $(if $(filter $(RESULTS)/%,$(CHECK_DATABASE)),$(CHECK_DATABASE))

@@ -62,7 +62,7 @@ $(VIEWS)/montbard_ft_%.spef: $(BUILD)/parasitics.spef
 
 # TIMING MODELS
 # One session for each corner, so that no other corner's delays reach its model.
-$(VIEWS)/montbard_ft_%.lib: $(FINAL) $(VIEWS)/montbard_ft_%.spef flow/write_timing_view.tcl tools/timer.tcl constraints/model.sdc $(CONSTRAINTS)
+$(VIEWS)/montbard_ft_%.lib: $(FINAL) $(VIEWS)/montbard_ft_%.spef flow/write_timing_view.tcl tools/timer.tcl $(SDC_DIR)/model.sdc $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
 	TIMER_SETTINGS=tools/timer.tcl CORNER=$* VIEWS=$(VIEWS) DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/montbard_ft_$*.spef \
 		LIB_FILES='$(call corner_libs,$(call corner_code,$*))' \
@@ -73,7 +73,7 @@ $(VIEWS)/montbard_ft_%.lib: $(FINAL) $(VIEWS)/montbard_ft_%.spef flow/write_timi
 
 # CONSTRAINTS BY MODE
 # With three corners loaded, laypnr names the slow library in each driving cell, which the other corners lack.
-$(VIEWS)/montbard_ft_%.sdc: $(FINAL) $(VIEWS)/montbard_ft_slow.spef flow/write_mode_sdc.tcl constraints/%.sdc $(CONSTRAINTS)
+$(VIEWS)/montbard_ft_%.sdc: $(FINAL) $(VIEWS)/montbard_ft_slow.spef flow/write_mode_sdc.tcl $(SDC_DIR)/%.sdc $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
 	MODE=$* VIEWS=$(VIEWS) DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/montbard_ft_slow.spef \
 		LIB_FILES_SLOW='$(call corner_libs,SS)' LIB_FILES_TYPICAL='$(call corner_libs,TT)' LIB_FILES_FAST='$(call corner_libs,FF)' \
@@ -96,12 +96,15 @@ $(VIEWS)/montbard_ft_test_access.json: $(RESULTS)/6_final.v $(REPORTS)/scan_chai
 # RELEASED VIEWS
 # The LEF abstract and the timing models are committed in views/, and sign-off holds them to the rebuilt ones.
 # Run after the final layout's views are built.
-RELEASED_VIEWS = $(VIEWS)/montbard_ft.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/montbard_ft_$(corner).lib)
+# A grade that shares the LEF and the pair table releases only its timing models, into a folder of its own.
+RELEASED_DIR ?= views
+RELEASED_VIEWS ?= $(VIEWS)/montbard_ft.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/montbard_ft_$(corner).lib)
+RELEASED_TABLE ?= $(BUILD)/id_cells.rst
 
-release-views: $(RELEASED_VIEWS)
-	mkdir -p views
-	cp $(RELEASED_VIEWS) views/
-	cp $(BUILD)/id_cells.rst doc/id_cells.rst
+release-views: $(RELEASED_VIEWS) $(RELEASED_TABLE)
+	mkdir -p $(RELEASED_DIR)
+	cp $(RELEASED_VIEWS) $(RELEASED_DIR)/
+	$(if $(RELEASED_TABLE),cp $(RELEASED_TABLE) doc/id_cells.rst)
 
 # CHECKS OF THE VIEWS
 # The kit's clock gate passes no rising edge in OpenSTA while its enable or test enable is held at 1, as in
