@@ -1,18 +1,62 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-BUILD ?= build/flow
-SIGNOFF_CONFIG = signoff/montbard_ft.toml
 PYTHON ?= python3
+
+# GRADES
+# The 1.125 GHz grade is the default. GRADE=1250 selects the 1.25 GHz grade, built by the same scripts in a
+# folder of its own. Its mode constraints are the committed ones with its core period set ahead of them, written
+# into that folder with its design description and test facts whenever make reads this file.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+BUILD ?= build/flow
+SDC_DIR = constraints
+SIGNOFF_CONFIG = signoff/montbard_ft.toml
+SIGNOFF_NAME = montbard_ft
+else ifeq ($(GRADE),1250)
+BUILD ?= build/g1250
+CORE_PERIOD_PS = 800
+SDC_DIR = $(BUILD)/constraints
+SIGNOFF_CONFIG = signoff/montbard_ft_1250mhz.toml
+SIGNOFF_NAME = montbard_ft_1250mhz
+RELEASED_DIR = views/1250mhz
+RELEASED_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/montbard_ft_$(corner).lib)
+RELEASED_TABLE =
+TEST_ACCESS_FACTS = $(BUILD)/test_access.toml
+REVISION_BUILD ?= $(dir $(BUILD))g1250_rev$(REVISION)
+GRADE_FILES_ERROR := $(shell $(PYTHON) scripts/grade_files.py --period-ps $(CORE_PERIOD_PS) --out $(BUILD) 2>&1)
+ifneq ($(GRADE_FILES_ERROR),)
+$(error $(GRADE_FILES_ERROR))
+endif
+else
+$(error GRADE is 1125 or 1250)
+endif
+export SDC_DIR
 
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-early signoff-rebuilt signoff ci clean
+.PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade signoff ci clean
 
-# Every result from committed files: the layout, its picture and the hand-off views of revision A, and
-# revision B's metal-only ECO with its views.
-all: views $(RESULTS)/3_place.def revision
+# Every result from committed files: the layouts and hand-off views of both grades, and revision B's metal-only
+# ECO of the 1.125 GHz grade with its views.
+GRADE_1250_BUILD = $(dir $(BUILD))g1250
+GRADE_1250 = $(MAKE) --no-print-directory GRADE=1250 BUILD=$(GRADE_1250_BUILD)
+
+ifeq ($(GRADE),1125)
+all: views $(RESULTS)/3_place.def revision grade-1250
+else
+all: views $(RESULTS)/3_place.def
+endif
+
+grade-1250:
+	$(GRADE_1250) views layout-defs
+
+# Any target of the 1.25 GHz grade, such as grade-1250-check-place
+grade-1250-%:
+	$(GRADE_1250) $*
+
+.PHONY: grade-1250
 
 # RTL LINT
 lint:
@@ -39,17 +83,21 @@ REVISION_VARS = -D build=$(BUILD) -D revision=$(REVISION_BUILD)
 QUICK_GROUPS = lock,design,bench,coverage,mutants
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only $(QUICK_GROUPS) --out $(SIGNOFF_OUT)/quick
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only $(QUICK_GROUPS) --out $(SIGNOFF_OUT)/quick_$(SIGNOFF_NAME)
+
+# The lock and the design's own checks, which need no build
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design --out $(SIGNOFF_OUT)/design_$(SIGNOFF_NAME)
 
 signoff-quick-revision: revision-source
 	signoff run $(REVISION_CONFIG) $(REVISION_VARS) -j $(THREADS) --only $(QUICK_GROUPS) --out $(SIGNOFF_OUT)/quick_rev$(REVISION)
 
 signoff-early: $(RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_$(SIGNOFF_NAME)
 
 # The committed views against the ones just built
 signoff-rebuilt: views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,rebuilt --out $(SIGNOFF_OUT)/rebuilt
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,rebuilt --out $(SIGNOFF_OUT)/rebuilt_$(SIGNOFF_NAME)
 
 # The whole sign-off and the project's own checks of the final design. Every check runs, and the target fails
 # if any failed. A release run also plants the faults that need the routed build, and allows no open item.
@@ -62,19 +110,31 @@ FINAL_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset
 REVISION_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-final-targets \
 	check-views-sdc check-timing-model
 
-signoff: views $(RESULTS)/3_place.def revision
+# One grade's sign-off and the project's checks of its final design
+signoff-grade: views $(RESULTS)/3_place.def
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(FINAL_CHECKS); do \
-		echo "=== $$check"; \
-		$(MAKE) --no-print-directory $$check || { failed=1; echo "=== $$check FAILED"; }; \
+		echo "=== $(SIGNOFF_NAME): $$check"; \
+		$(MAKE) --no-print-directory $$check || { failed=1; echo "=== $(SIGNOFF_NAME): $$check FAILED"; }; \
 	done; \
+	exit $$failed
+
+# Both grades and the revision
+ifeq ($(GRADE),1125)
+signoff: all
+	failed=0; \
+	$(MAKE) --no-print-directory signoff-grade || failed=1; \
 	signoff run $(REVISION_CONFIG) $(REVISION_VARS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(REVISION_CHECKS); do \
 		echo "=== revision $(REVISION): $$check"; \
 		$(MAKE) --no-print-directory revision-check-$$check || { failed=1; echo "=== revision $(REVISION): $$check FAILED"; }; \
 	done; \
+	$(GRADE_1250) signoff-grade || failed=1; \
 	exit $$failed
+else
+signoff: signoff-grade
+endif
 
 revision-check-%: revision
 	$(MAKE) --no-print-directory $* BUILD=$(REVISION_BUILD) TEST_ACCESS_FACTS=$(REVISION_SOURCE)/doc/test_access.toml \
@@ -92,4 +152,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/flow build/rev* build/signoff build/model
+	rm -rf build/flow build/rev* build/g1250* build/signoff build/model

@@ -1,20 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
 # PORTS
 # The specification's port budgets stand in the limits; these cover the ports that they leave out, as the
 # constraints time them.

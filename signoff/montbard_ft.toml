@@ -11,6 +11,23 @@ synth = "$build/synth/montbard_ft.v"
 def = "$build/results/asap7/montbard_ft/base/6_final.def"
 gds = "$build/results/asap7/montbard_ft/base/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
 # FAULTS
 # Each fault is planted in the copy of the project and its build that the sign-off makes. $build must therefore
 # lie inside the project (build/flow, or a link there), because an absolute path would damage the real build.

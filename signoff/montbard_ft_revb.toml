@@ -14,6 +14,23 @@ synth = "$revision/synth/montbard_ft.v"
 def = "$revision/results/asap7/montbard_ft/base/6_final.def"
 gds = "$revision/results/asap7/montbard_ft/base/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
 # METAL-ONLY CHANGE
 # Revision B moves the nets of IDCODE bits 28 and 29 to the other cells of their pairs, which are kept to M2
 # and M3, so every cell, the fill, the clock tree, the pins and every layer from V3 up stay as in revision A.
