@@ -406,6 +406,15 @@ Clock gates are ICGx1 cells behind a wrapper (``ft_icg``), whose test enable is 
 SCAN_CTRL clock-gate force. Register groups with a common enable are gated: window entries, stage registers, read
 registers, counters and configuration.
 
+The S0 register and the three hash key copies are gated by ``req_ready``, which is a register, and by the replay
+injection, but not by ``req_valid``. They load whatever the request pins carry in every cycle in which ``req_ready``
+is high, and only the S0 valid bit, an ungated flop loaded with ``req_valid`` AND ``req_ready`` OR the injection,
+tells a request from such a load. Every later use of the S0 register and the key copies is qualified by that bit.
+The request pins therefore reach flop data inputs only, so the cycle left after their 450 ps input delay holds no
+clock gate's setup or early clock pin, which neither sizing nor a lower Vt can shorten. When ``req_valid`` gated the
+S0 register, the path from it to the gate's enable was the worst of the request pins. At the 800 ps period of the
+1.25 GHz grade it lacked 31 ps, of which sizing and a lower Vt could give about 25 ps. Both grades use this RTL.
+
 The force sets the test enable of every clock gate, so every gated group is clocked in every cycle. It is meant for
 debug of the clock network. Some groups hold their contents only through their gate, and clocking them each cycle
 would overwrite them in traffic, so no request is accepted while the force is set. Software sets it only while

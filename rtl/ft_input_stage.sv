@@ -36,6 +36,7 @@ module ft_input_stage
   logic window_ok;
   logic [6:0] reserved;
   logic load;
+  logic s0_clk;
   request_t external;
   request_t next_request;
 
@@ -76,7 +77,10 @@ module ft_input_stage
   assign window_stall = stall_q;
 
   // S0 REGISTER
-  assign load = accepted | inject_q;
+  // The payload and the key copies are gated by the ready and injection registers alone, which keeps the request
+  // pins off every clock-gate enable. The payload therefore also loads while ready is high with no request, and
+  // is read only where s0_valid is set.
+  assign load = ready_q | inject_q;
 
   always_comb begin
     external.key = req_key;
@@ -87,17 +91,24 @@ module ft_input_stage
     next_request = inject_q ? replay : external;
   end
 
-  ft_stage_reg #(
-    .WIDTH($bits(request_t))
-  ) u_s0 (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= accepted | inject_q;
+    end
+  end
+
+  ft_icg u_s0_icg (
     .clk        (clk),
-    .rst        (rst),
+    .enable     (load),
     .test_enable(test_enable),
-    .valid_in   (load),
-    .data_in    (next_request),
-    .valid_out  (s0_valid),
-    .data_out   (s0_request)
+    .gclk       (s0_clk)
   );
+
+  always_ff @(posedge s0_clk) begin
+    s0_request <= next_request;
+  end
 
   // HASH KEY COPIES
   // Hash units 1 to 3 read their own copies of the S0 key, placed beside them, which splits the key's fanout
