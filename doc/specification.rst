@@ -403,8 +403,8 @@ Clock gating
 ------------
 
 Clock gates are ICGx1 cells behind a wrapper (``ft_icg``), whose test enable is ``scan_en`` OR the core copy of the
-SCAN_CTRL clock-gate force. Register groups with a common enable are gated: window entries, stage registers, read
-registers, counters and configuration.
+SCAN_CTRL clock-gate force. Register groups with a common enable are gated: window entries, stage registers, and the
+read registers of the ways and the walker. Counters and configuration registers use ordinary enables.
 
 The S0 register and the three hash key copies are gated by ``req_ready``, which is a register, and by the replay
 injection, but not by ``req_valid``. They load whatever the request pins carry in every cycle in which ``req_ready``
