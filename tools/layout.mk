@@ -17,7 +17,7 @@ cts: $(RESULTS)/4_cts.odb
 # Global routing is judged (overflow, congestion, timing) before detailed routing is started. Its stamp holds
 # the tree's database, so any change to the tree reroutes.
 $(STAMPS)/global-route.sha: $(RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(RESULTS)/4_cts.odb flow/layout.mk,$(PNR_EXE) -version)
+	$(call update_stamp,$(RESULTS)/4_cts.odb flow/layout.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl,$(PNR_EXE) -version)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route.sha
 	$(FLOW) clean_route
