@@ -176,8 +176,8 @@ if {$sdc_mode eq "flow"} {
 if {$shift} {
     set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
     set gate_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
-    # The request and APB inputs feed only D pins and one gate enable, which shift never samples, so they are
-    # bounded as static pins there.
+    # The request and APB inputs feed only D pins, which shift never samples, so they are bounded as static pins
+    # there. Clock-gate enables stay in the list, so that a later change that reaches one is bounded too.
     set_max_delay $core_period -ignore_clock_latency -from [concat $request_inputs $apb_inputs] -to [concat $scan_data_pins $gate_enable_pins]
     # No hold check from the request and APB inputs in shift
     set_false_path -hold -from [concat $request_inputs $apb_inputs] -to [concat $scan_data_pins $gate_enable_pins]

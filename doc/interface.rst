@@ -240,8 +240,9 @@ Requests and responses
 ----------------------
 
 A request is accepted at a rising edge of ``clk`` where ``req_valid`` and ``req_ready`` are both high. Key, tag and
-opcode are sampled at that edge only. ``req_ready`` comes from a register and does not depend on ``req_valid`` in
-the same cycle. An accepted request is never held and never dropped, except by a core reset.
+opcode are sampled at that edge only. Between requests they may carry any value, X included, with no effect at the
+ports. ``req_ready`` comes from a register and does not depend on ``req_valid`` in the same cycle. An accepted
+request is never held and never dropped, except by a core reset.
 
 Every response is one cycle of ``rsp_valid``. While ``rsp_valid`` is low, the other response outputs are 0. There is
 at most one response a cycle, and every accepted request gets exactly one.

@@ -412,8 +412,11 @@ is high, and only the S0 valid bit, an ungated flop loaded with ``req_valid`` AN
 tells a request from such a load. Every later use of the S0 register and the key copies is qualified by that bit.
 The request pins therefore reach flop data inputs only, so the cycle left after their 450 ps input delay holds no
 clock gate's setup or early clock pin, which neither sizing nor a lower Vt can shorten. When ``req_valid`` gated the
-S0 register, the path from it to the gate's enable was the worst of the request pins. At the 800 ps period of the
-1.25 GHz grade it lacked 31 ps, of which sizing and a lower Vt could give about 25 ps. Both grades use this RTL.
+S0 register, the path to the gate's enable was the worst of the request pins: -36.6 ps on release 1.3's layout timed
+at 800 ps, and +14.9 ps, the worst path of the whole block, on a layout of that RTL built for 800 ps. The change is
+therefore a gain in margin on the port class rather than a condition of closure at 800 ps (runs record The 1.25 GHz
+grade, and design review V1). The lookup counter still takes ``req_valid`` through its enable to 32 D pins, which
+met at 800 ps on every layout built for it. Both grades use this RTL.
 
 The force sets the test enable of every clock gate, so every gated group is clocked in every cycle. It is meant for
 debug of the clock network. Some groups hold their contents only through their gate, and clocking them each cycle
