@@ -3,11 +3,12 @@ Design review
 
 montbard_ft is a d-left hashed flow table with a chain bank, an in-flight window and a chain walker beside a
 seven-stage pipeline, with APB, a TAP, scan and memory BIST. We had its plan reviewed twice before design work, each
-time against the requirements and the plan alone, by working concrete cases through it. Each fault below has its failing
-case, its severity, the change made to the plan or the reason for none, and the test or run that covers it. Bench
-runs are named by their ``+test`` argument, ``make model`` is the model check of the window, the walker and the
-clock-domain handshakes, and flow runs are named by the check that judges them. Faults found later, by the models
-and the testbench, are in the last table in the same form.
+time against the requirements and the plan alone, by working concrete cases through it. The plan's section on the
+1.25 GHz grade was reviewed once more, and the RTL change that it asked for once on its own. Each fault below has
+its failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers
+it. Bench runs are named by their ``+test`` argument, ``make model`` is the model check of the window, the walker
+and the clock-domain handshakes, and flow runs are named by the check that judges them. Faults found later, by the
+models and the testbench, are in the last table in the same form.
 
 First review of the plan
 ------------------------
@@ -294,6 +295,164 @@ cross the M7 bands or the macro row, and a revision with every bit changed.
        show.
      - Integration notes, Revisions
 
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan's section on the 1.25 GHz grade and its limits were reviewed once against the requirements. Three faults
+were found, none of them high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The worst request path, ``req_valid`` to the S0 clock gate's enable, used 354 ps of the 412 ps that
+       1.125 GHz leaves. At 800 ps the 450 ps input delay and 27 ps of uncertainty leave it 323 ps, and the gate's
+       setup and early clock pin do not shrink with sizing or Vt.
+     - medium
+     - ``req_valid`` is off the clock-gate enable: the S0 payload and the hash key copies are gated by the ready
+       and injection registers, and the S0 valid bit is an ungated flop. One RTL for both grades, every cycle
+       latency kept, reviewed on its own (V1 to V8), both grades and revision B built and signed off again.
+     - the grade's timing by class in ``func``, ``capture`` and ``bist`` at SS (runs record The 1.25 GHz grade);
+       the bench on the changed RTL; both grades' whole sign-off
+   * - G2
+     - ``cells = 92000`` with the size check's ratio of 1.5 lets a synthesized netlist of 138,000 cells pass, three
+       times the estimate.
+     - medium
+     - None: the locked setting is a ceiling at twice the estimate, since synthesis settings alone move the count by
+       half. Growth from timing repair shows in the recorded cell counts, which the record check holds within 2%,
+       and in the grade's record against the 1.125 GHz grade's.
+     - sign-off ``size`` and ``record`` of both grades; runs record The 1.25 GHz grade
+   * - G3
+     - ``macro_mw = 3.0`` was added on top of the macro's Liberty power, which already gives 3.0 mW at 1.125 GHz, so
+       each macro counted about 6.3 mW and the drop was judged at about 27 mW over the peak.
+     - low
+     - ``macro_mw`` is gone from both grades' locked limits, so each macro counts its Liberty power at the
+       workload's clock. The 1.125 GHz grade's power and drop are recorded again.
+     - sign-off ``power`` and ``ir`` of both grades, recorded
+
+Review of the ungated S0 enable
+-------------------------------
+
+The change that takes ``req_valid`` off the S0 clock gate (the S0 payload and the three hash key copies gated by
+``req_ready`` OR the replay injection, the S0 valid bit an ungated flop) was reviewed against the requirements, the
+Interface and the Specification, including the 1.25 GHz grade's timing budget. We worked through every reader of
+``s0_request``, ``s0_valid`` and ``hash_key``, ordinary traffic at full rate, long stretches of ``req_ready`` high with
+no request, a replay injection, write-slot and walker bubbles, the window reservation with a stale payload, the
+clock-gate force and ``scan_en``, reset, BIST and quiesce, four-state simulation, power, names, scan and the timing
+of both layouts at 800 ps. We ran the 12 bench runs on a copy of the testbench that drives the request pins to X, and
+then to random values, whenever ``req_valid`` is low, on the RTL before and after the change, and timed the request
+ports on the 800 ps layouts of both with the layout tool's timer, which read the unchanged layout's worst path within
+0.3 ps of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - The Specification (Clock gating) gives as the reason for the change that the path from ``req_valid`` to the
+       S0 gate lacked 31 ps at 800 ps, of which sizing and a lower Vt could give about 25 ps. The runs do not show
+       that. A layout of release 1.3's RTL built for 800 ps met setup in ``func``, ``capture`` and ``bist`` at SS
+       (sign-off slack, electrical and clock checks), with the worst path of the whole block on exactly that gate
+       at +14.9 ps, the three key-copy gates at +15.9 to +17.1 ps and ``req_valid`` to the lookup counter at
+       +22.0 ps, and SLVT at 8.6% of cells. The 31 ps is the release layout's 889 ps slack less 89 ps. That layout
+       timed at 800 ps read -36.6 ps on the gate, and -33.9 ps on the counter, which has no gate. On the changed
+       RTL's 800 ps layout the worst request path is ``req_key`` to the S0 payload at +31.1 ps and the worst of the
+       block is in the window (``s4_row_key``) at +23.8 ps.
+     - medium
+     - The Specification (Clock gating) now gives the measured figures and calls the change a gain in margin. The
+       change is kept, as the plan asks, and the 1.125 GHz grade and revision B are signed off and recorded again.
+       The runs record gives the slack by class before and after.
+     - both grades' sign-off slack by class in ``func``, ``capture`` and ``bist``; the grade's runs record,
+       before and after
+   * - V2
+     - "Request pins reach only flop inputs" holds in the letter only. ``req_valid`` reaches the 32 D pins of
+       ``u_regfile.g_counter[0]``, at the south centre, through the AND with the ready register, the saturation
+       test and the enable multiplexer: 10 cells and 213 ps from the pin on the changed layout. The
+       Pipeline table says the request pins go straight into flops at the west edge. This is now the only deep
+       path of ``req_valid``. It meets at +44.1 ps on the changed layout, but it was -33.9 ps on the release
+       layout timed at 800 ps.
+     - low
+     - None in the RTL, since no path report shows that the layout cannot meet it: it met at 800 ps on every
+       layout built for the grade. The Specification (Clock gating) names the counter path. Counting from a
+       registered accept, one cycle later, stays the fix if it ever binds.
+     - bench ``apb`` and ``workload`` counter checks; sign-off slack, port class
+   * - V3
+     - Nothing in the project loads S0 with anything but zeros between requests. The testbench drives ``req_key``
+       and ``req_tag`` to 0 and ``req_learn`` low whenever ``req_valid`` is low, and the reset check holds every
+       input at 0 with acceptance off. A sequential comparison of the old RTL against the new netlist ended
+       without an answer within its budget, so the port behaviour rests on simulation. On our copy of the
+       testbench all 12 runs passed on both RTLs with the pins at X and at random values between requests, with
+       the same figures. The S0 key was X on up to 92,206 edges with ``s0_valid`` low and never with it high, S1
+       never held X while valid, and no response output or ``req_ready`` was X after reset.
+     - low
+     - Listed as a weakness: a four-state check of the project's own, with the request pins at X between
+       requests, is not written yet. The review's runs on copies of the testbench are not committed.
+     - the review's runs only
+   * - V4
+     - Between requests with ``req_ready`` high, the 127 S0 flops, the 312 key-copy flops and their four gates
+       now clock every cycle, and the four hash units follow the pins. In the workload run that happened on 395
+       of 5,543 cycles with the pins at 0, so the workload's power and the IR figure move by well under 1%, and
+       the peak case, in which every cycle loads S0, is unchanged. In an enabled block with no traffic the
+       clocking costs about 1 fJ per flop a cycle from the kit's Liberty and the gated clock nets, about 0.6 mW at
+       1.25 GHz against the release's 80.6 mW peak, and more when the parser toggles the pins.
+     - low
+     - None in the RTL. The Integration notes say that the request pins may carry any value between requests and
+       that holding them steady saves the hash units' power.
+     - sign-off power and IR of both grades on the workload; Integration notes
+   * - V5
+     - The Interface (Requests and responses) says key, tag and opcode are sampled at the accepting edge only.
+       The outcome still depends on them only there, but S0 now loads them at every edge with ``req_ready`` high,
+       so a chip-level four-state simulation shows X inside the block between requests.
+     - low
+     - Add one sentence: between requests the pins may carry any value, X included, and it has no effect at the
+       ports.
+     - Interface; the check of V3
+   * - V6
+     - The shift-mode comment in ``constraints/montbard_ft.sdc`` still says the request and APB inputs feed D pins
+       and one gate enable. They now feed no gate enable. The exception's gate-enable pins match objects, so
+       nothing fails, but the written reason is wrong.
+     - low
+     - Change the comment to D pins only. The exception may keep its pin list.
+     - ``make check-shift-exception``, which fails on any other kind of endpoint
+   * - V7
+     - Mutant 27 (``rtl/ft_window.sv:202``, bit 0 of a constant in ``entry_location``) was proved equivalent on
+       the unchanged RTL and survives on the changed one, because its proof now ends at the prover's 20 s CPU
+       limit without a result. The window logic is the same and S1 sees the same requests, so we expect it is
+       still equivalent and no test can catch it.
+     - low
+     - None in the design. Listed as survivor M4. A longer proof was not run: 15 minutes of a separate property
+       check (ABC's pdr) on the same problem ended with neither a proof nor a counterexample.
+     - sign-off mutants
+   * - V8
+     - The committed timing models are release 1.3's. ``req_valid`` now ends at flop D pins only, so its arcs
+       change, and sign-off ``rebuilt`` holds revisions A and B to ``views/`` until the views are committed
+       again. The LEF abstract is unchanged, since pins and blockages are.
+     - low
+     - The views are committed again from the new layouts. The release notes say that the timing models change
+       and the LEF does not.
+     - sign-off ``rebuilt`` of both revisions
+
+Checked and found sound: ``req_ready`` and the injection are never set together, so the multiplexer always loads
+the replay on an injection. A bubble closes the gate and leaves ``s0_valid`` low. The reservation term
+``s0_valid`` AND NOT ``s0_request.replay`` is 0 with a stale or unknown payload. The only other reader of the
+payload and key copies is S1, whose gate is ``s0_valid``. The clock-gate force and ``scan_en`` open the gate as
+before while acceptance is held off. ``s0_valid`` is reset and the payload is not, as before. Quiesce, BIST and
+``pipe_idle`` read ``s0_valid`` alone. The bench figures are unchanged (hit latency 7, chain step 2, throughput 941
+per mille, BIST 5,410 cycles). Both 800 ps layouts have 12,700 flops, 50 clock gates and 2 lockup latches, so
+``SCAN_CHAIN_LENGTH`` is unaffected. No script, constraint or sign-off file named ``u_s0``, and the five fault
+patches still apply.
+
 Found by the models and the testbench
 -------------------------------------
 
@@ -369,6 +528,14 @@ Found by the models and the testbench
      - low
      - Listed as a weakness: the allocation's location bus, which differs from the marking bus only for waiting
        entries, decides nothing. Not removed, since the RTL is frozen.
+     - sign-off mutant check (survivor)
+   * - M4
+     - Mutant survivor: bit 0 of a constant inverted in the allocation's load of a window entry's location
+       (``rtl/ft_window.sv``, the ``entry_location`` register). The mutant check proved it equivalent before the S0
+       change; since then its proof ends at the check's time limit without an answer, and the testbench does not
+       catch it.
+     - low
+     - None in the design. Undecided, so counted as a survivor (V7).
      - sign-off mutant check (survivor)
 
 Found in closure and hand-off
