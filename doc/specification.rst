@@ -645,7 +645,10 @@ workload's own power must therefore be within 3% / 1.25 = 2.4%.
 Vt
 ~~
 
-Flops and clock buffers use one Vt. SLVT is at most 35% of cells.
+Flops and latches are LVT (the flow's don't-use list), clock buffers LVT (the tree's buffer list), and clock gates
+the ICGx1 RVT cell behind ``ft_icg``. Logic may use LVT, RVT and SLVT in both grades: synthesis chooses among the
+three at the grade's period, and the repair steps and the post-route ECO change Vt as well as size. SLVT is at most
+35% of cells, measured on the final layout by ``make check-final-targets``.
 
 Budgets
 -------
@@ -745,6 +748,87 @@ and no more rerouted nets than changed bits. The equivalence and RTL checks agai
 that RTL, gate simulation of the revision's netlist, and the TAP check of its netlist against its own test access
 description all read the new IDCODE. A revision B database with one bit left on its old cell is a fault that its
 sign-off must catch.
+
+The 1.25 GHz grade
+------------------
+
+A second grade of the hardened block runs the core clock at 800 ps (1.25 GHz) at SS, 0.63 V and 100 C in
+``func``, ``capture`` and ``bist``, for line cards that want headroom over 595 Mpps. ``make GRADE=1250`` builds it in
+``build/g1250`` from the same RTL, scripts and constraints, and ``signoff/montbard_ft_1250mhz.toml`` signs it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - core clock at SS in ``func``, ``capture``, ``bist``
+     - 889 ps
+     - 800 ps
+   * - setup and hold uncertainty of ``clk``
+     - 27 and 8 ps
+     - 27 and 8 ps
+   * - request, response and APB budgets
+     - 450, 355 and 2,000 ps
+     - 450, 355 and 2,000 ps
+   * - TAP and scan pin budgets
+     - 40% of the period
+     - 40% of the period
+   * - ``apb_pclk``, ``tap_tck``, shift clocks
+     - 4, 20 and 10 ns
+     - 4, 20 and 10 ns
+   * - SLVT share
+     - at most 35% of cells
+     - at most 35% of cells
+   * - static drop at the workload
+     - at most 2.4% per rail
+     - at most 2.4% per rail, at its own workload power
+   * - die area
+     - at most 42,600 um2
+     - the 1.125 GHz grade's outline
+
+Both grades share the RTL, function and cycle latencies (hit within 7 cycles, chain step 2), the testbench, IDCODE,
+the outline, pins and LEF abstract, macro places, M7 bands and power grid (``flow/outline.tcl``), the 24 scan
+chains and the test procedures. Each grade has its own synthesis at its period, layout, Liberty views, netlist,
+SPEF, mode SDC and test access description. The grade's mode constraints are the committed mode files with
+``core_period`` set to 800 ahead of them (``scripts/grade_files.py``), so the crossings and static pins bounded by
+one core period and the 40% budget of ``scan_out`` follow the period.
+
+Every stage path has 800 - 27 = 773 ps after the setup uncertainty, 89 ps less than in the 1.125 GHz grade. Figures
+through a macro are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - path
+     - arithmetic
+     - budget
+   * - request pins to S0
+     - 800 - 450 input delay - 27
+     - 323 ps, flop D pins only (Clock gating)
+   * - S6 to response pins
+     - 800 - 355 output delay - 27
+     - 418 ps for clock to output and wire
+   * - macro read to read register (estimate)
+     - 773 - 240 + 40 (early macro clock)
+     - 573 ps of wire and setup
+   * - S2 and chain step into the macro pins (estimate)
+     - 773 - 50 macro setup - 40
+     - 683 ps
+   * - hash, S0 to S1; resolve, S4 to S5
+     - 773 less setup
+     - about 600 and 700 ps needed, as at 889 ps
+   * - crossings and static pins
+     - one core period, no uncertainty
+     - 800 ps
+
+Release 1.3's layout timed at 800 ps missed in four classes: control -52.8 ps (the lookup counter's carry), other
+pipeline stages -41.7 (the hash; the free bitmap's group search -37.5), window and resolve -40.8, and the request
+port -36.6 (``req_valid`` to the S0 gate), 188 endpoints in all. The chain step (+1.7), macro (+15.2) and crossing
+(+25.8) classes met (runs record The 1.25 GHz grade). Layouts synthesized and built for 800 ps close all of them:
+synthesis maps the long paths to faster cells at the grade's period, the repair steps change Vt and size on the
+rest, and the post-route ECO repairs hold as in the 1.125 GHz grade.
 
 Window depth
 ------------
