@@ -537,6 +537,16 @@ Found by the models and the testbench
      - low
      - None in the design. Undecided, so counted as a survivor (V7).
      - sign-off mutant check (survivor)
+   * - M5
+     - Mutant survivor of the 1.25 GHz grade only: ``~s0_valid`` stuck at 1 in ``pipe_idle``
+       (``rtl/ft_pipeline.sv``), so that idle ignores a request held in S0 alone. The bench's ``apb`` test catches
+       it at the 889 ps period but not at 800 ps. The likely cause, not traced further, is that the core clock
+       then meets the 4 ns APB clock at other phases, so that no indirect command waits in a cycle in which only
+       S0 holds a request.
+     - low
+     - Listed as a weakness of the testbench at that period. The testbench is locked, so no test was added; the
+       RTL is unchanged.
+     - sign-off mutant check of ``montbard_ft_1250mhz`` (survivor)
 
 Found in closure and hand-off
 -----------------------------

@@ -10,14 +10,73 @@ Specification.
 Status
 ------
 
-Release 1.3 holds two revisions of the block, built from one checkout. Revision A is the layout of the RTL, with
-the IDCODE version and manufacturer code now in metal-programmable tie-cell pairs; revision B is a metal-only ECO
-on revision A's routed database that sets the version to 2 (Revisions below). The release sign-off of commit 31d3ab1, run from a clean checkout, ended
-SIGNOFF PASS for both revisions with every fault caught, and the project's final checks passed on both. Both keep release
-1.2's die, core, pins and LEF, and share one set of timing models. The timing models, netlist and SPEF are new, and
-so is the chain order of the test access description. Releases 1.0 to 1.2 were the layouts of commits f68fc62,
-d19bc9a and 2000543. The hand-off views below are built from the layout by ``make``, and two clean builds give the
-same files.
+Release 1.4 holds two grades of the block, built from one checkout: the 1.125 GHz grade, in revision A and in
+revision B, a metal-only ECO on revision A's routed database that sets the IDCODE version to 2 (Revisions below),
+and the 1.25 GHz grade (Grades below). Each has its own sign-off configuration and final checks (Release notes). All
+three keep release 1.0's die, core, pins and LEF. The RTL change of this release (``req_valid`` off the S0 clock
+gate) changes no port's behaviour, but the timing models, netlists, SPEF and the test access description's chain
+order are new. Releases 1.0 to 1.3 were the layouts of commits f68fc62, d19bc9a, 2000543 and e76c512. The hand-off
+views below are built from the layouts by ``make``, and two clean builds give the same files.
+
+Grades
+------
+
+A chip team chooses a grade by its core clock. Both grades are drop-ins for the same slot: the same outline, pins,
+LEF abstract, M7 bands, power grid, bump plan, scan chains and test procedures, the same function and cycle
+latencies, and the same IDCODE. Each grade has its own Liberty models, netlist, SPEF, mode SDC and test access
+description (Release notes), so the chip's timing, power and pattern runs take the chosen grade's views. The
+1.25 GHz grade's models are committed in ``views/1250mhz``, and ``make GRADE=1250`` builds its views in
+``build/g1250/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz grade, revision A
+     - 1.25 GHz grade
+     - source
+   * - core clock at SS, 0.63 V, 100 C
+     - 889 ps
+     - 800 ps
+     - specification
+   * - worst setup slack at SS, every mode
+     - 64.1 ps
+     - 27.2 ps
+     - sign-off ``slack``
+   * - worst hold slack at FF and SS, every mode
+     - 14.9 ps (FF)
+     - 15.0 ps (FF)
+     - sign-off ``slack``
+   * - power at the workload (macros)
+     - 53.2 mW (29.6 mW)
+     - 59.4 mW (32.7 mW)
+     - sign-off ``power``, at the workload's own clock
+   * - leakage at the workload
+     - 1.27 mW
+     - 1.29 mW
+     - sign-off ``power``
+   * - static drop, worst rail
+     - 0.97%
+     - 0.99%
+     - sign-off ``ir``
+   * - cells synthesized, placed
+     - 47,973, 57,358
+     - 47,957, 58,330
+     - sign-off ``size``, ``placement``
+   * - SLVT share
+     - 6.5%
+     - 9.9%
+     - ``make check-final-targets``
+   * - shift skew that ``tap_tck`` may lead ``clk`` by, FF and SS
+     - 727, 741 ps
+     - 730, 753 ps
+     - ``make timing-excerpt``
+
+Power and leakage count every macro at its Liberty power at the grade's clock, and the macros' figures rest on
+their typical-only model and are estimates. Between requests with ``req_ready`` high, the S0 register and the hash
+key copies load whatever the request pins carry, so holding the pins steady between requests saves the power of the
+hash units. The metal-only revision flow has been tried on the 1.25 GHz grade but does not yet keep to M1 to M3
+there (Revisions).
 
 Ports and clocks
 ----------------
@@ -92,12 +151,13 @@ the block was closed with the drivers and loads given. The derivation is in the 
      - BUFx2, 4 fF
    * - ``rst_n``, ``apb_presetn``
      - every mode
-     - asynchronous, each into a two-flop synchronizer, bounded at 889 ps from the pin without hold
+     - asynchronous, each into a two-flop synchronizer, bounded at one core period (889 or 800 ps) from the pin
+       without hold
      - BUFx4, BUFx4
    * - ``test_mode``, ``scan_en``
      - between modes
      - static; ``scan_en`` changes 4 ns after a rising edge of the shift clocks and settles before the next, and the
-       layout bounds both at 889 ps from the pin without hold
+       layout bounds both at one core period from the pin without hold
      - BUFx2, BUFx2
 
 Reset and power-up
@@ -142,11 +202,13 @@ The Interface, section Resets, gives what each port sees during and after each r
 Hand-off views
 --------------
 
-``make``, the Makefile's default, builds every view of both revisions from a clean checkout and the installed
-tools, and collects them in ``build/flow/views`` (revision A) and ``build/revb/views`` (revision B). The release's
-contents are listed in the Release notes. The LEF abstract and the three Liberty files are also committed in
-``views/`` as the released views, and ``make release-views`` refreshes them from a build. Sign-off holds the
-committed copies to the rebuilt ones. The other views are large and are not committed.
+``make``, the Makefile's default, builds every view of both grades and both revisions from a clean checkout and the
+installed tools, and collects them in ``build/flow/views`` (revision A), ``build/revb/views`` (revision B) and
+``build/g1250/views`` (the 1.25 GHz grade). The release's contents are listed in the Release notes. The LEF abstract
+and the 1.125 GHz grade's three Liberty files are also committed in ``views/``, and the 1.25 GHz grade's in
+``views/1250mhz``, as the released views. ``make release-views`` (with ``GRADE=1250`` for the second grade)
+refreshes them from a build. Sign-off holds the committed copies to the rebuilt ones. The other views are large and
+are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +326,10 @@ crosses clocks. It runs from the two falling-edge TAP flops through the other ``
 ``apb_pclk`` flops and a second lockup latch into the ``clk`` flops. Each latch is transparent while its launching
 clock is low, so these two crossings tolerate about 4.5 ns of skew either way at the 10 ns shift period. The bound
 is set at the head of chain 0, where ``scan_in[0]``, timed against ``clk`` at 40% of the period, is sampled on the
-falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 718 ps at FF and 730 ps at SS. The other
-23 chains are clocked by ``clk`` alone. Outside shift the clocks are asynchronous and have no skew bound. The
-figures come from ``make timing-excerpt`` on the layout of revision A at commit e76c512; revision B changes no
-clock or scan path.
+falling edge of ``tap_tck``. There ``tap_tck`` may lead ``clk`` by at most 727 ps at FF and 741 ps at SS in the
+1.125 GHz grade, and by 730 ps and 753 ps in the 1.25 GHz grade. The other 23 chains are clocked by ``clk`` alone.
+Outside shift the clocks are asynchronous and have no skew bound. The figures come from ``make timing-excerpt`` on
+the layouts of release 1.4; revision B changes no clock or scan path.
 
 Revisions
 ---------
@@ -328,6 +390,12 @@ added, removed, moved or resized, no more rerouted nets than changed bits, its n
 testbench and gate simulation reading the new IDCODE, the TAP check passing against the revision's own test access
 description, and the fault of a bit left on its old cell caught. Every instance on the chip carries the same
 IDCODE.
+
+The revisions above are of the 1.125 GHz grade. On the 1.25 GHz grade's routed database the same ECO for version 2
+(``make GRADE=1250 revision-layout REVISION=b``) moved its two bits in 3 s, but the router also took three
+neighbouring nets again, and two of them gained a via to M4 below the pairs, where the grade's bit nets run about
+18 um south to their capture cells. Its frozen check therefore fails on V3 and M4 (5 nets rerouted), and a revision
+of that grade is not yet metal-only within M1 to M3 (runs record The 1.25 GHz grade).
 
 Known limits
 ------------

@@ -212,6 +212,16 @@ stage. The record of each run is the ``.rst`` file of its name.
      - +32.9
      - 0
      - +15.0
-     - 3 tracks after 6 extra passes
+     - none at the end of the stage (3 after ``repair_design``, read as the end at first)
      - 0 router, 0 deck markers judged
      - 9,718
+   * - r23_grade_1250
+     - 72584f7
+     - the 1.25 GHz grade: release 1.3 timed at 800 ps, three layouts, global-route overflow traced and removed,
+       whole sign-off of both grades and revision B
+     - +27.2 (1.25 GHz), +64.1 (1.125 GHz)
+     - 0
+     - +15.0, +14.9
+     - none at the end of the stage in both grades
+     - 0 router, 0 deck markers judged
+     - 9,739, 9,630

@@ -42,6 +42,10 @@ first routes was 15,980 tracks (10,831 on release 1.2; 12,502 on the first build
 scattered (tightest area at 59, 16 um) and not at the group; the detailed router left no violation. The LEF is
 byte for byte release 1.2's.
 
+Correction (runs record The 1.25 GHz grade): the 3 tracks were the router's count after ``repair_design``. The
+stage's last incremental route, after ``repair_timing``, stored no overflow, so this layout's global routing ended
+with none. The edges left after the passes lay in one gcell column at x 73.5 um, not scattered.
+
 Revision B
 ----------
 

@@ -1,110 +1,112 @@
 # montbard-ft
 
 montbard-ft is the flow table of a router line-card forwarding chip, one instance per 400 Gb/s port group. It takes
-an IPv4 five-tuple key on a valid/ready port and answers with the flow index of the entry that holds it, learning the
-key on request. The table is d-left hashed over four sub-tables of 256 two-way buckets, with a 256-entry chain bank
-for overflow, nine 256x128 SRAM macros in all. An in-flight window keeps learns that are not yet written visible to
-the requests behind them. APB carries configuration, hash seeds, counters and indirect entry access; a TAP and
-memory BIST serve production test. The block is implemented flat in ASAP7 at 1.125 GHz with full scan and clock
-gating.
+an IPv4 five-tuple key on a valid/ready port and answers with the flow index of the entry that holds it, learning
+the key on request. The table is d-left hashed over four sub-tables of 256 two-way buckets, with a 256-entry chain
+bank for overflow, nine 256x128 SRAM macros in all. An in-flight window keeps learns that are not yet written
+visible to the requests behind them. APB carries configuration, hash seeds, counters and indirect entry access; a
+TAP and memory BIST serve production test. The block is implemented flat in ASAP7 at 1.125 GHz, and as a second
+grade at 1.25 GHz, with full scan and clock gating.
 
-![cells of the routed layout of revision A, commit e76c512: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
+![cells of the routed layout of the 1.125 GHz grade, revision A: macros, channel logic (yellow), window (green), drawn by make route-picture](doc/layout_route.png)
 
-Release 1.3 holds two revisions of the hardened block. Revision A is built from the RTL and reads IDCODE
-`32'h14d46001` (version 1, manufacturer 0); revision B is a metal-only ECO on revision A's routed database that
-reads `32'h24d46001` (version 2). The version and the manufacturer code are programmable in metal (Specification,
-sections Identification code and Revisions; Integration notes, section Revisions).
+Release 1.4 holds two grades of the hardened block, built from one checkout. The 1.125 GHz grade is built from
+the RTL as revision A, which reads IDCODE `32'h14d46001` (version 1, manufacturer 0), and as revision B, a
+metal-only ECO on revision A's routed database that reads `32'h24d46001` (version 2). The 1.25 GHz grade
+(`make GRADE=1250`) is the same RTL, outline, pins and LEF with the core clock at 800 ps, and reads revision A's
+IDCODE (Specification, section The 1.25 GHz grade; Integration notes, sections Grades and Revisions).
 
 ## Targets and results
 
-Figures of revision A come from the whole sign-off of commit 6720551 with `--record` (record
-`runs/r22_metal_idcode.rst`), whose layout differs from the released one in fill alone, and from the project's
-final checks; figures of revision B from the whole sign-off of its configuration with `--record`. The release
-sign-off of commit 31d3ab1 from a clean checkout held every recorded figure of both within 2%. Slack and
-power through the SRAM macros rest on their typical-only timing model and are estimates.
+Figures come from the whole sign-off of each configuration with `--record` on commit 72584f7 (records
+`runs/r23_grade_1250.rst` and `runs/signoff.csv`) and from the project's final checks on the same builds.
+Slack and power through the SRAM macros rest on their typical-only model and are estimates.
 
-| target | specification | revision A | revision B | source |
-|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +32.9 ps (worst of all modes) | +32.9 ps, every mode equal to A's | sign-off `slack` |
-| hold at FF and SS, every mode | >= 0 | +15.0 ps (FF) | +15.0 ps (FF) | sign-off `slack` |
-| throughput, one learn per 16 lookups | >= 900 per mille | 941 | 941 | bench `+test=workload` |
-| lookup rate | 1000 per mille | 1000 | 1000 | bench `+test=lookup_rate` |
-| main-table hit latency | <= 7 cycles | 7 (every hit) | 7 | bench `+test=latency` |
-| chain step | <= 2 cycles | 2 | 2 | bench `+test=chain` |
-| BIST, March C- on nine macros | pass within 20,000 cycles, on the final netlist | 5,410 cycles; passes in gate simulation, and six planted faults give exactly their macros' fail bits | 5,410 cycles | bench `+test=bist`, `+test=bist_fault`, sign-off `gatesim` |
-| IDCODE | version and manufacturer programmable | `32'h14d46001` | `32'h24d46001` | bench `+test=tap`, `make tap-bist-check-final`, `make check-final-targets` |
-| metal-only revision | no cell added, removed, moved or resized; no more rerouted nets than changed bits; nothing changed from V3 up | | 0 cells added, removed, moved or resized; 2 nets rerouted for 2 bits; 0 changes on base layers, pins, outline, clock tree and V3 to M9 | sign-off `frozen`, `goals` |
-| static IR drop at the workload's power | <= 2.4% per rail | 1.30% VDD, 1.33% VSS (20 um bump pads assumed) | 1.30% VDD, 1.33% VSS | sign-off `ir` |
-| SLVT share | <= 35% of cells | 4.3% | same cells | `make check-final-targets` |
-| outline | 1.5:1 at 52% starting utilization, die at most 42,600 um2 | 1.500, 52.0%, 42,578 um2; die, core, pins and LEF held at release 1.2's | the same | `make check-floorplan`, sign-off `goals`, `rebuilt` |
-| scan | 24 chains within one flop | 529 to 530 flops, 2 lockup latches | the same | `make scan-check-final` |
-| routing | M1 to M7, a third of M7 reserved | no signal wire in the 9 bands (84.2 um of 252.7 um) | the same | `make check-final-targets` |
-| global routing | no overflow | 3 tracks over the adjusted capacity on 3 edges, none short of tracks, after 6 of 30 extra passes (none after 4 on release 1.2) | not run again | layout log, `runs/r22_metal_idcode.rst` |
-| cells | about 46,000 | 47,702 after synthesis, 57,419 placed | the same | sign-off `size`, `placement` |
-| coverage | 90% lines and branches | 99.2%, 98.6% | 99.2%, 98.6% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
-| power at the workload | | 80.6, 56.6 of it in the macros mW | 80.6, 56.6 of it in the macros mW | sign-off `power` |
+| target | specification | 1.125 GHz, revision A | 1.125 GHz, revision B | 1.25 GHz | source |
+|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 889 ps (1.125 GHz), 800 ps (1.25 GHz), setup slack >= 0 | +64.1 ps (worst of all modes) | +64.1 ps | +27.2 ps | sign-off `slack` |
+| hold at FF and SS, every mode | >= 0 | +14.9 ps (FF) | +14.9 ps (FF) | +15.0 ps (FF) | sign-off `slack` |
+| throughput, one learn per 16 lookups | >= 900 per mille | 941 | 941 | 941 | bench `+test=workload` |
+| lookup rate | 1000 per mille | 1000 | 1000 | 1000 | bench `+test=lookup_rate` |
+| main-table hit latency | <= 7 cycles | 7 (every hit) | 7 | 7 | bench `+test=latency` |
+| chain step | <= 2 cycles | 2 | 2 | 2 | bench `+test=chain` |
+| BIST, March C- on nine macros | pass within 20,000 cycles, on the final netlist | 5,410 cycles; passes in gate simulation | 5,410 cycles | 5,410 cycles | bench `+test=bist`, sign-off `gatesim` |
+| IDCODE | version and manufacturer programmable | `32'h14d46001` | `32'h24d46001` | `32'h14d46001` | bench `+test=tap`, `make tap-bist-check-final` |
+| metal-only revision | no cell changed, no more rerouted nets than changed bits, nothing changed from V3 up | | 0 cells changed, 2 nets rerouted for 2 bits, 0 changes from V3 up | trial only: 0 cells changed, 5 nets rerouted for 2 bits, 2 changes on V3 and M4 (open) | sign-off `frozen`, `goals` |
+| static IR drop at the workload's power | <= 2.4% per rail | 0.97% (worst rail) | 0.97% | 0.99% | sign-off `ir` |
+| power at the workload, macros counted once | reported | 53.2 mW, 29.6 in the macros, 1.27 leakage | 53.2 mW | 59.4 mW, 32.7 in the macros, 1.29 leakage | sign-off `power` |
+| SLVT share | <= 35% of cells | 6.5% | same cells | 9.9% | `make check-final-targets` |
+| outline | 1.5:1 at 52% starting utilization, die at most 42,600 um2 | 1.500, 52.0%, 42,578 um2; die, core, pins and LEF held at release 1.0's | the same | the same LEF | `make check-floorplan`, sign-off `goals`, `rebuilt` |
+| scan | 24 chains within one flop | 529 to 530 flops, 2 lockup latches | the same | 529 to 530 flops, 2 lockup latches | `make scan-check-final` |
+| routing | M1 to M7, a third of M7 reserved | no signal wire in the 9 bands | the same | the same | `make check-final-targets` |
+| global routing | no overflow | none at the end of the stage | not run again | none, after 4 rounds of rerouting | layout log, `runs/r23_grade_1250.rst` |
+| cells | about 46,000 | 47,973 after synthesis, 57,358 placed | the same | 47,957 after synthesis, 58,330 placed | sign-off `size`, `placement` |
+| coverage | 90% lines and branches | 99.2%, 98.6% | 99.2%, 98.6% | 99.2%, 98.6% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 (the bench at 800 ps misses one more) | sign-off `mutants` |
 
 ## Status
 
 Closed:
 
-- **Metal-programmable IDCODE.** Each of the 15 bits of version and manufacturer code comes from its own pair of
-  kit tie cells behind `ft_id_bit`, fixed in one group beside the TAP with its bit nets kept to M2 and M3 and its
-  free sites kept from other cells (`runs/r22_metal_idcode.rst`). This is the one RTL change since the RTL freeze
-  at commit ffd74a8, made in commit 31e0a19 because a hardened block cannot take a parameter at integration.
-- **Revision B** is made by `flow/revision.tcl` on revision A's routed database: two nets moved and routed again
-  in 2 s, with its own final database, GDS, netlist, SPEF and views in `build/revb`. Its sign-off configuration
-  `signoff/montbard_ft_revb.toml` reads the RTL, testbench and documents patched by `eco/revision_b.patch`, and
-  holds the layout to revision A's (frozen check, goals). A trial revision that moved 14 bits rerouted exactly its
-  14 nets with no change from V3 up.
-- **Timer correlation.** The ECO's 7.7 ps setup gap against sign-off and the timing models' extra hold on
-  `req_valid` both came from the layout tool timing two inputs of one gate on one net as switching together;
-  with that off (`tools/timer.tcl`) the ECO reads sign-off's slack within 0.1 ps, and the timing models match the
-  block at every port and corner with no explained difference (`runs/r21_timer_correlation.rst`). The `tap_tms`
-  difference had already gone; the derate explanation did not hold.
-- **Release 1.3** is signed off: `make signoff` in a clean clone of commit 31d3ab1, with the lock beside it,
-  built both revisions (the same final DEFs as the recorded builds, ea884c81277a and b13edf3389ac) and ended
-  SIGNOFF PASS for `montbard_ft` (31 checks, 20 of 20 faults caught, record 23 of 23 within 2%) and for
-  `montbard_ft-revb` (32 checks, its fault caught, record held), with the project's final checks passed on both, in
-  48 minutes. The first release run, of commit cd694d4, failed one release-only fault whose patch no longer
-  applied to the top's parameter list; 31d3ab1 mends the patch. Later commits change documents only.
-- CI (`.ci/run`, which calls `make ci`) passed all 19 steps on a clean clone of commit 7ac0f68 with an empty HOME
-  in 25 minutes, revision B's quick groups, ECO and TAP check included; later commits change documents, records
-  and one fault patch.
-- Releases 1.2, 1.1 and 1.0 were the layouts of commits 2000543, d19bc9a and f68fc62, signed off by the release
-  sign-offs of commits f675c8c, 3970352 and 5c3fca7.
+- **The 1.25 GHz grade.** `make GRADE=1250` builds it in `build/g1250` from the same scripts, with the mode
+  constraints written there from the committed ones with the core period set to 800 ps
+  (`scripts/grade_files.py`), and `signoff/montbard_ft_1250mhz.toml` signs it off against its locked limits. Its
+  LEF equals the 1.125 GHz grade's byte for byte. Release 1.3's layout timed at 800 ps missed in four classes (188
+  endpoints, worst -52.8 ps); layouts synthesized and built for 800 ps met every class with no change of the
+  outline, grid or floorplan (`runs/r23_grade_1250.rst`).
+- **`req_valid` off the S0 clock gate** (review G1): the S0 payload and hash key copies are gated by registers
+  alone, so the request pins reach only flop D pins. Every cycle latency and every bench figure are unchanged, the
+  placed netlists are proved equal to the RTL, and an independent review found no functional fault (rows V1 to V8).
+  A layout of the old RTL also met 800 ps, so the change is a margin gain (V1).
+- **Global routing ends with no overflow** in both grades. The residual edges were at `u_table3_way0`'s pin edge and
+  under the M7 bands and grid stacks. Macro input drivers are now moved to their pins' rows before the route, and
+  nets through edges left over capacity are routed again afterwards. Release 1.3's "3 tracks" had been read from
+  the report after `repair_design`; that stage in fact ended with none, and the count moves with the placement
+  draw, not with the IDCODE work (`runs/r23_grade_1250.rst`).
+- **Macro power counted once** (review G3): the locked limits no longer add 3 mW a macro on top of its Liberty
+  power, so the 1.125 GHz grade's power fell from 80.6 to 53.2 mW and its drop from 1.33% to 0.97%, recorded again.
+- **Vt plan**: flops, latches and clock buffers LVT, clock gates RVT, logic any of LVT, RVT and SLVT by synthesis at
+  each grade's period and by the repair steps; SLVT 6.5% and 9.9% of cells (Specification, section Vt).
+- **Release 1.4**: the release sign-off (`make signoff` from a clean checkout) of this commit is pending.
+- CI (`.ci/run`, which calls `make ci`) passed all 23 steps on a clean clone of commit 02b384c with an empty HOME
+  in 29 minutes, the 1.25 GHz grade's lock, design, placement and floorplan checks included; later commits change
+  documents and records.
+- Releases 1.3, 1.2, 1.1 and 1.0 were the layouts of commits e76c512, 2000543, d19bc9a and f68fc62, signed off by
+  the release sign-offs of commits 31d3ab1, f675c8c, 3970352 and 5c3fca7.
 - The layout is repeatable: two clean builds give the same final DEF, netlist, views and reports byte for byte
   (`runs/r09_repeatable_layout.rst`, `runs/r17_release_signoff.rst`), and a build at four threads gave the same
   final DEF as one at eight (`runs/r22_metal_idcode.rst`).
-- A post-route ECO on extracted parasitics repairs hold to 15 ps at both corners on every build
-  (`runs/r11_post_route_eco.rst`), and extracts and times as sign-off does (`runs/r20_eco_parasitics.rst`,
-  `runs/r21_timer_correlation.rst`).
+- A post-route ECO on extracted parasitics repairs hold to 15 ps at both corners on every build, timing as sign-off
+  does (`runs/r11_post_route_eco.rst`, `runs/r20_eco_parasitics.rst`, `runs/r21_timer_correlation.rst`).
 - The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for four modes and the
-  test access description) of both revisions come from `make` (listed in `doc/release.rst`). The LEF and Liberty
-  views are committed in `views/` and held to each revision's rebuilt ones by sign-off.
+  test access description) of both grades and both revisions come from `make` (listed in `doc/release.rst`). The
+  LEF and Liberty views are committed in `views/` and `views/1250mhz/` and held to the rebuilt ones by sign-off.
 - The die, core and pins are held at release 1.0's by `flow/outline.tcl`, generated from its LEF.
 - `signoff/pending` is empty and therefore absent.
 
 Open and known limits:
 
-- Global routing ends with 3 tracks over the adjusted capacity on 3 scattered edges, none short of physical tracks,
-  where release 1.2's layout ended with none; the first routes' overflow rose from 10,831 to 15,980 tracks with
-  the pairs' layout. Detailed routing leaves no violation. Not traced.
+- A metal-only revision of the 1.25 GHz grade does not yet keep to M1 to M3: a trial of revision B's change on its
+  routed database moved the two bits but also rerouted three neighbouring nets, two of them onto M4, below the pairs
+  where the grade's bit nets run about 18 um to their capture cells. The 1.125 GHz grade's revision B is unaffected.
+- Mutant 27 (a constant bit of a window entry's location load) was proved equivalent before the S0 change and now
+  ends at the mutant check's time limit, so it counts as a third survivor (review rows M4 and V7). The bench is
+  locked, so no test was added. Rows M1 to M3 argue the others. At the 1.25 GHz grade's period the bench's `apb`
+  test no longer catches mutant 23 (`pipe_idle` ignoring `s0_valid`), which it catches at 889 ps, so that grade
+  has four survivors (row M5). March C- with one data background misses a
+  coupling fault between two bits of one word (row L5).
+- No four-state check of the project holds the request pins at X between requests (review row V3); the review's
+  runs of copies of the testbench with X and random values there passed but are not committed.
 - A manufacturer code of 0 names no manufacturer: a chip that ships needs a revision with its owner's code, made
   as the Integration notes say. The part number 0x4d46 is fixed in the logic.
 - The bump map and its 20 um pad are assumed; a different package plan needs `scripts/bump_sources.py` again.
-- Two mutants survive, argued in the review table (rows M1 and M2; row M3 argues a survivor of earlier runs).
-  March C- with one data background misses a coupling fault between two bits of one word (row L5).
-- Current density in the grid is not checked by sign-off or by the project. The stacks over the macros carry their
-  supply through six cuts a via layer.
-- The test access description's chain order follows the clock tree and is new in release 1.3; patterns must be
-  made again from each revision's own description, since each captures its own IDCODE.
-- Sign-off's `rtl` check (RTL against the synthesized netlist) leaves a few compare points to 20,000 random cycles
-  as a note of a passing check (five in release 1.2, `u_pipeline.u_window.used[0]` to `[4]`). The project's own
-  proof of the placed netlist against the RTL (`make equivalence`, in CI) ends EQUIVALENT with `scan_en` held at 0.
-- The layout tool's other timed steps (repair during the tree and routing, the final report) still time shared
-  gate inputs together, on the pessimistic side; not measured.
+- Current density in the grid is not checked by sign-off or by the project.
+- The test access description's chain order follows the clock tree and is new in release 1.4; patterns must be
+  made again from each design's own description.
+- Sign-off's `rtl` check leaves a few compare points to random simulation as a note of a passing check. The
+  project's own proof of the placed netlist against the RTL (`make equivalence`, in CI) ends EQUIVALENT with
+  `scan_en` held at 0.
+- The layout tool's other timed steps still time shared gate inputs together, on the pessimistic side; not measured.
 
 ## Project checks
 
@@ -132,10 +134,11 @@ every release run.
 
 | command | what it does |
 |---|---|
-| `make` | the layout and every hand-off view of revision A, into `build/flow` and `build/flow/views`, and revision B's, into `build/revb` |
+| `make` | the layouts and every hand-off view of the 1.125 GHz grade's revision A (`build/flow`), its revision B (`build/revb`) and the 1.25 GHz grade (`build/g1250`) |
+| `make GRADE=1250 ...` | any target for the 1.25 GHz grade, in its own build folder (also `make grade-1250-TARGET`) |
 | `make revision` | a revision by metal-only ECO on revision A's routed database (`REVISION`, `REVISION_VERSION`, `REVISION_MANUFACTURER`; revision B by default) |
-| `make ci` | the CI steps (also `.ci/run`): the quick sign-off groups of both configurations, the flow with its checks, the early sign-off, the equivalence proof, the views and their checks, the released views against the rebuilt ones, revision B and its TAP check |
-| `make signoff` | the release sign-off of revision A and of revision B (`signoff/montbard_ft.toml`, `signoff/montbard_ft_revb.toml`) and the project's final checks on each |
+| `make ci` | the CI steps (also `.ci/run`): the quick sign-off groups of revisions A and B, the flow with its checks, the early sign-off, the equivalence proof, the views and their checks, the released views against the rebuilt ones, revision B and its TAP check, and the 1.25 GHz grade's lock and design groups, placement and placement checks |
+| `make signoff` | the release sign-off of both grades and of revision B (`signoff/montbard_ft.toml`, `signoff/montbard_ft_revb.toml`, `signoff/montbard_ft_1250mhz.toml`) and the project's final checks on each |
 | `make synth`, `make place`, `make global-route`, `make route`, `make eco`, `make final` | synthesis and the layout stages |
 | `make views`, `make release-views` | the hand-off views, and the copy of the LEF and Liberty views into `views/` |
 | `make timing-excerpt`, `make cell-count` | the classed worst paths of every mode and corner, and the cell count by kind at every stage |
@@ -156,13 +159,13 @@ with pytest, and the synthesis, layout, simulation and equivalence tools listed 
 | `models/` | simulation models of the SRAM macro, the clock gate and the tie cells |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi protocol models |
-| `constraints/` | SDC for the modes `func`, `shift`, `capture` and `bist`, and for the flow |
+| `constraints/` | SDC for the modes `func`, `shift`, `capture` and `bist`, and for the flow, for both grades (the core period in one variable) |
 | `flow/` | flow settings, floorplan generation, power grid, placement, scan, ECO and view scripts |
 | `tools/` | the tool layer: synthesis script, tool invocations, versions |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of revisions A and B, their shared settings, the specification's limits and the faults that sign-off plants |
+| `signoff/` | the sign-off configurations of both grades and of revision B, their shared settings, the specification's limits and the faults that sign-off plants |
 | `eco/` | the patch of each revision to the RTL, testbench and documents |
-| `views/` | the released LEF and Liberty views, written by `make views` and copied by `make release-views` |
+| `views/` | the released LEF and Liberty views, written by `make views` and copied by `make release-views`; the 1.25 GHz grade's Liberty views in `views/1250mhz/` |
 | `doc/` | specification, interface, design review, models, test access, integration notes, release contents |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | the reference model's tests, bad inputs of the project's checks, and the faults' patches |
