@@ -12,52 +12,65 @@ Release 1.3 timed at 800 ps
 
 Release 1.3's routed layout (final DEF ea884c81277a) was timed with the project's timing excerpt
 (``flow/report_paths.tcl``, parasitics extracted by the excerpt) against the grade's constraints, before any change.
-Setup at SS by class, ``func``; ``capture`` and ``bist`` read the same, and ``shift`` and every hold check had no
-failing endpoint.
+Setup at SS by class, ``func``, with the endpoint counts of release 1.3 (394 port, 744 crossing, 278 chain step,
+2,100 macro, 8,780 window and resolve, 1,312 other pipeline and 1,279 control endpoints). ``capture`` and ``bist``
+read the same, and ``shift`` and every hold check had no failing endpoint.
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - endpoints
-     - failing
-     - worst (ps)
-     - worst path
+     - release 1.3 at 800 ps, failing / worst
+     - b1
+     - b2
+     - b3
+     - worst path of release 1.3
    * - control
-     - 1,279
-     - 5
-     - -52.8
+     - 5 / -52.8
+     - met
+     - +42.1
+     - +68.7
      - lookup counter, ``value[0]`` to ``value[31]``
    * - other pipeline stages
-     - 1,312
-     - 22
-     - -41.7
-     - hash key copy to S1 (hash unit 1)
+     - 22 / -41.7
+     - met
+     - +44.3
+     - +29.8
+     - hash key copy to S1; in b2 and b3 the free bitmap search
    * - window and resolve
-     - 8,780
-     - 154
-     - -40.8
+     - 154 / -40.8
+     - met
+     - +43.0
+     - +41.5
      - main queue read pointer to the window's state
    * - port
-     - 394
-     - 7
-     - -36.6
-     - ``req_valid`` to the S0 clock gate's enable
+     - 7 / -36.6
+     - met
+     - +40.3
+     - +44.8
+     - ``req_valid`` to the S0 gate's enable; in b2 and b3 a key bit into S0
    * - chain step
-     - 278
-     - 0
-     - +1.7
+     - 0 / +1.7
+     - met
+     - +60.6
+     - +58.0
      - walker slot to walker key register
    * - macro (estimate)
-     - 2,100
-     - 0
-     - +15.2
+     - 0 / +15.2
+     - met
+     - +82.8
+     - +83.7
      - maintenance address to the chain bank's write data
    * - crossing
-     - 744
-     - 0
-     - +25.8
+     - 0 / +25.8
+     - met
+     - +98.1
+     - +100.9
      - APB command address to read data
+
+The columns b1 to b3 are the layouts built for the grade (next section), timed by the same excerpt on each final
+layout; b1 was timed by sign-off's ``slack`` check only, which it passed, before it was replaced by b2. Every hold
+check met in all four layouts.
 
 Of the 188 failing endpoints, the groups with the worst slack were the lookup counter's carry (-52.8 ps),
 the hash (-41.7), the window's state from the main and chain queues' read pointers (-40.8, -38.2, 34 endpoints),
