@@ -12,11 +12,12 @@ Status
 
 Release 1.4 holds two grades of the block, built from one checkout: the 1.125 GHz grade, in revision A and in
 revision B, a metal-only ECO on revision A's routed database that sets the IDCODE version to 2 (Revisions below),
-and the 1.25 GHz grade (Grades below). Each has its own sign-off configuration and final checks (Release notes). All
-three keep release 1.0's die, core, pins and LEF. The RTL change of this release (``req_valid`` off the S0 clock
-gate) changes no port's behaviour, but the timing models, netlists, SPEF and the test access description's chain
-order are new. Releases 1.0 to 1.3 were the layouts of commits f68fc62, d19bc9a, 2000543 and e76c512. The hand-off
-views below are built from the layouts by ``make``, and two clean builds give the same files.
+and the 1.25 GHz grade (Grades below). The release sign-off of commit 1393425, run from a clean checkout, ended
+SIGNOFF PASS for all three with every fault caught, and the project's final checks passed on each. All three keep
+release 1.0's die, core, pins and LEF. The RTL change of this release (``req_valid`` off the S0 clock gate) changes
+no port's behaviour, but the timing models, netlists, SPEF and the test access description's chain order are new.
+Releases 1.0 to 1.3 were the layouts of commits f68fc62, d19bc9a, 2000543 and e76c512. The hand-off views below are
+built from the layouts by ``make``, and two clean builds give the same files.
 
 Grades
 ------

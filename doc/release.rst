@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.4 holds two grades of montbard_ft and a second revision of the first, all
-built by ``make`` from that checkout and signed off by ``make signoff`` (runs record The 1.25 GHz grade).
+Release 1.4 is commit 1393425. It holds two grades of montbard_ft and a second revision of the first, all built
+by ``make`` from that checkout and signed off by ``make signoff`` (runs record The 1.25 GHz grade).
 
 .. list-table:: Grades and revisions
    :header-rows: 1

@@ -312,3 +312,33 @@ The drop fell because each macro now counts 3.3 mW, its Liberty power at the wor
 The 1.25 GHz grade's mutant check found one survivor more than the 1.125 GHz grade's: mutant 23, ``~s0_valid``
 stuck at 1 in ``pipe_idle``, which the ``apb`` test catches at 889 ps but not at 800 ps. The likely cause, not
 traced further, is that the core and APB clocks meet at other phases at 800 ps (design review M5). Its bench figures are the same as the other grade's.
+
+Release sign-off
+----------------
+
+``make signoff`` in a clean clone of commit 1393425, with the lock beside it, built both grades and revision B
+with the same final DEFs as the recorded builds (8fc50ce50ff3, a29d36297207, 516297980f16) and ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - faults
+     - record
+   * - ``montbard_ft``
+     - SIGNOFF PASS, 31 checks
+     - 20 of 20 caught
+     - 23 of 23 within 2%
+   * - ``montbard_ft-revb``
+     - SIGNOFF PASS, 32 checks
+     - 1 of 1 caught
+     - 23 of 23
+   * - ``montbard_ft_1250mhz``
+     - SIGNOFF PASS, 31 checks
+     - 18 of 18 caught
+     - 23 of 23
+
+The project's final checks (shift exceptions, scan shift, TAP and BIST, reset from X, floorplan where it applies,
+final targets, views' SDC read back, timing models at three corners) passed on all three builds. The run took 89
+minutes.

@@ -19,7 +19,8 @@ IDCODE (Specification, section The 1.25 GHz grade; Integration notes, sections G
 ## Targets and results
 
 Figures come from the whole sign-off of each configuration with `--record` on commit 72584f7 (records
-`runs/r23_grade_1250.rst` and `runs/signoff.csv`) and from the project's final checks on the same builds.
+`runs/r23_grade_1250.rst` and `runs/signoff.csv`) and from the project's final checks on the same builds. The
+release sign-off of commit 1393425 from a clean checkout held every recorded figure of all three within 2%.
 Slack and power through the SRAM macros rest on their typical-only model and are estimates.
 
 | target | specification | 1.125 GHz, revision A | 1.125 GHz, revision B | 1.25 GHz | source |
@@ -67,7 +68,12 @@ Closed:
   power, so the 1.125 GHz grade's power fell from 80.6 to 53.2 mW and its drop from 1.33% to 0.97%, recorded again.
 - **Vt plan**: flops, latches and clock buffers LVT, clock gates RVT, logic any of LVT, RVT and SLVT by synthesis at
   each grade's period and by the repair steps; SLVT 6.5% and 9.9% of cells (Specification, section Vt).
-- **Release 1.4**: the release sign-off (`make signoff` from a clean checkout) of this commit is pending.
+- **Release 1.4** is signed off: `make signoff` in a clean clone of commit 1393425, with the lock beside it, built
+  both grades and revision B (the same final DEFs as the recorded builds: 8fc50ce50ff3, a29d36297207 and
+  516297980f16) and ended SIGNOFF PASS for `montbard_ft` (31 checks, 20 of 20 faults caught, record 23 of 23 within
+  2%), `montbard_ft-revb` (32 checks, its fault caught, record held) and `montbard_ft_1250mhz` (31 checks, 18 of 18
+  faults caught, record held), with the project's final checks passed on all three, in 89 minutes. Later commits
+  change documents and records only.
 - CI (`.ci/run`, which calls `make ci`) passed all 23 steps on a clean clone of commit 02b384c with an empty HOME
   in 29 minutes, the 1.25 GHz grade's lock, design, placement and floorplan checks included; later commits change
   documents and records.
