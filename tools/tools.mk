@@ -1,4 +1,5 @@
-# Synthesis by gatesyn, layout by laypnr running OpenROAD-flow-scripts, pictures by openroad, equivalence by eqcheck.
+# Synthesis by gatesyn, layout by laypnr running OpenROAD-flow-scripts, pictures by openroad, equivalence by eqcheck,
+# simulation by poppy.
 # Include from the project's Makefile, or run alone from the project's root: make -f tools/tools.mk place
 
 THREADS ?= 8
@@ -203,3 +204,4 @@ include tools/layout.mk
 include tools/views.mk
 include tools/reports.mk
 include tools/revision.mk
+include tools/simulation.mk
