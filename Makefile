@@ -103,7 +103,7 @@ signoff-rebuilt: views
 # if any failed. A release run also plants the faults that need the routed build, and allows no open item.
 SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-floorplan check-final-targets \
-	check-views-sdc check-timing-model
+	check-views-sdc check-timing-model idle-x-check
 
 # The revision's checks run on its own build folder. Its floorplan is revision A's, since the frozen check holds
 # every cell and every layer above M3 to revision A's.

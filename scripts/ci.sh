@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 steps=(test-model signoff-quick place check-place check-floorplan scan-check-placed reset-check-placed signoff-early equivalence
        views signoff-rebuilt scan-check-final tap-bist-check-final check-views-sdc check-timing-model check-final-targets
-       signoff-quick-revision revision revision-check-tap-bist-check-final
+       signoff-quick-revision revision revision-check-tap-bist-check-final idle-x-check
        grade-1250-signoff-design grade-1250-place grade-1250-check-place grade-1250-check-floorplan)
 passed=0
 failed=0
