@@ -396,9 +396,12 @@ ports on the 800 ps layouts of both with the layout tool's timer, which read the
        the same figures. The S0 key was X on up to 92,206 edges with ``s0_valid`` low and never with it high, S1
        never held X while valid, and no response output or ``req_ready`` was X after reset.
      - low
-     - Listed as a weakness: a four-state check of the project's own, with the request pins at X between
-       requests, is not written yet. The review's runs on copies of the testbench are not committed.
-     - the review's runs only
+     - A four-state check of the project's own runs every bench run on the RTL with the request payload pins at
+       X between requests. It fails unless every run passes, and on any response output or ``req_ready`` unknown
+       after a full core reset or an S1 payload unknown while valid. Random values between requests and the
+       netlists are not covered.
+     - ``make idle-x-check``, which fails with ``tests/cases/idle_x_reservation.patch`` and
+       ``tests/cases/idle_x_key_copy.patch``
    * - V4
      - Between requests with ``req_ready`` high, the 127 S0 flops, the 312 key-copy flops and their four gates
        now clock every cycle, and the four hash units follow the pins. In the workload run that happened on 395

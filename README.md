@@ -101,8 +101,8 @@ Open and known limits:
   test no longer catches mutant 23 (`pipe_idle` ignoring `s0_valid`), which it catches at 889 ps, so that grade
   has four survivors (row M5). March C- with one data background misses a
   coupling fault between two bits of one word (row L5).
-- No four-state check of the project holds the request pins at X between requests (review row V3); the review's
-  runs of copies of the testbench with X and random values there passed but are not committed.
+- The four-state check of the request pins (`make idle-x-check`, review row V3) holds them at X between requests
+  on the RTL only. Random values there and the netlists are not checked by the project.
 - A manufacturer code of 0 names no manufacturer: a chip that ships needs a revision with its owner's code, made
   as the Integration notes say. The part number 0x4d46 is fixed in the logic.
 - The bump map and its 20 um pad are assumed; a different package plan needs `scripts/bump_sources.py` again.
@@ -128,6 +128,7 @@ every release run.
 | `scripts/scan_shift_check` | every chain shifts as the test access description says, cell by cell; every macro enable low in shift | a netlist with one flop bypassed, and one with a macro enable tied high (`tests/cases/break_scan.py`); descriptions with a chain length, order or polarity wrong (`tests/cases/break_description.py`) |
 | `scripts/tap_bist_check` | the TAP's registers and IDCODE as described, BIST through the TAP and through APB within the described cycles, with the described result bits | a description with one IDCODE bit flipped or a BIST limit of 5,000 (`tests/cases/break_description.py`), a macro with a stuck bit (`tests/cases/break_macro.py`) |
 | `scripts/reset_x_check` | no control output unknown after the stated reset sequence, from all X | the same sequence without the TAP reset |
+| `scripts/idle_x_check` (`make idle-x-check`) | on the RTL, every bench run passes with the request payload pins at X between requests, with no response output or `req_ready` unknown after a full core reset and no unknown S1 payload while valid | `make idle-x-check IDLE_X_CASE=tests/cases/idle_x_reservation.patch` (`req_ready` follows the pins between requests, which the sign-off bench passes), and `tests/cases/idle_x_key_copy.patch` (X reaches S1 with a replay) |
 | `flow/check_shift_exception.tcl` | every endpoint of the shift-mode exceptions is a scan flop or gate enable that `scan_en` deselects | the shift constraints with `scan_en` cased to 0 |
 | `scripts/check_final_targets.py` | SLVT share, no signal wire in the M7 bands, the longest chain reported by SCAN_CTRL, the IDCODE pairs (30 fixed cells, each bit on one cell, bit nets on M1 to M3) and the version and manufacturer they give | the RTL's chain length left at its placeholder; a bit net with an M4 segment (`tests/cases/break_id_nets.py`) |
 | `flow/revision.tcl` (`make revision`) | the ECO refuses a manufacturer code ending in 0x7F (or in 0 under a bank), and stops on a pair whose bit is on neither cell or joins both | codes 0x7ff, 0x080, 0x07f; `tests/cases/break_pair.tcl`; a revision with one bit left on its old cell fails sign-off `equiv` (fault `revision_bit_left`) |
