@@ -21,6 +21,12 @@ DEFAULT_SEEDS = (
     0xB7E15162_8AED2A6A_BF715880_9CF4F3C7,
 )
 
+COUNTER_NAMES = ("lookups", "hits", "learns", "spills", "fulls", "chain_steps", "window_stalls")
+COUNT_ADDRESS = 0x080
+CLEARING_ADDRESS = 0x0C0
+COUNT_MAX = 0xFFFFFFFF
+REVISIONS = ("A", "B", "C")
+
 
 @dataclass(frozen=True)
 class Response:
@@ -28,6 +34,12 @@ class Response:
     learned: bool
     full: bool
     index: int
+
+
+@dataclass(frozen=True)
+class Completion:
+    data: int | None
+    error: bool
 
 
 def make_key(src_addr, dst_addr, src_port, dst_port, protocol):
@@ -161,3 +173,72 @@ class FlowTable:
         self.chain_free[entry] = False
         self.rows[0][buckets[0]] = pack_row(row_key(head_row), row_valid(head_row), True, entry)
         return Response(False, True, False, chain_index(entry))
+
+
+class Counters:
+    def __init__(self, revision):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
+        self.values = [0] * len(COUNTER_NAMES)
+
+    # DECODE
+    def increments(self, events):
+        unknown = set(events) - set(COUNTER_NAMES)
+        if unknown:
+            raise ValueError(f"unknown counters {sorted(unknown)}")
+        return [name in events for name in COUNTER_NAMES]
+
+    def decode(self, address):
+        if not COUNT_ADDRESS <= address < CLEARING_ADDRESS + 0x20:
+            raise ValueError(f"address {address:#05x} is not a counter word")
+        word = address >> 2
+        for base, clearing in ((COUNT_ADDRESS, False), (CLEARING_ADDRESS, True)):
+            index = word - (base >> 2)
+            if 0 <= index < len(COUNTER_NAMES) and (self.revision == "C" or not clearing):
+                return index, clearing
+        return None
+
+    # ONE CORE CYCLE
+    def cycle(self, events=(), address=None, write=False, counter_clear=False, core_reset=False):
+        increments = self.increments(events)
+
+        # register file access, answered from the values before this edge
+        completion = None
+        restart = None
+        if address is not None:
+            target = self.decode(address)
+            if core_reset or target is None:
+                completion = Completion(0, True)
+            elif write:
+                completion = Completion(None, True)
+            else:
+                index, clearing = target
+                completion = Completion(self.values[index], False)
+                if clearing:
+                    restart = index
+
+        # next state
+        for index, increment in enumerate(increments):
+            if core_reset or counter_clear:
+                self.values[index] = 0
+            elif index == restart:
+                self.values[index] = int(increment)
+            elif increment and self.values[index] != COUNT_MAX:
+                self.values[index] += 1
+        return completion
+
+    def run(self, cycles, events=()):
+        # Closed form of `cycles` calls of cycle(events), for runs up to saturation.
+        for index, increment in enumerate(self.increments(events)):
+            if increment:
+                self.values[index] = min(self.values[index] + cycles, COUNT_MAX)
+
+    # BUS TRANSFERS
+    def transfer(self, address, write=False, events=(), apb_reset=False):
+        # An APB reset alone, once the command has reached the core, drops only the answer. The core still
+        # performs the access exactly once, so a clearing read restarts its counter and the count is lost.
+        completion = self.cycle(events, address, write)
+        if apb_reset:
+            return None
+        return completion
