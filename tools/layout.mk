@@ -76,8 +76,13 @@ final: $(RESULTS)/6_final.gds
 route-picture: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/montbard_ft_route.png $(VIEW_EXE) -exit -no_init flow/picture.tcl
 
+# Where an ECO's cells went, from the final DEF
+eco-picture: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/montbard_ft_eco.png HIGHLIGHT='eco_rc_*' WIDTH=900 \
+		$(VIEW_EXE) -exit -no_init flow/picture.tcl
+
 # Run times of every stage
 elapsed:
 	$(FLOW) elapsed
 
-.PHONY: cts global-route route final route-picture elapsed
+.PHONY: cts global-route route final route-picture eco-picture elapsed

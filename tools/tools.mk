@@ -39,7 +39,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(RESULTS))/1_2_yosys.v \
 	-o $(abspath $(RESULTS))/1_2_yosys.sdc
 
-.PHONY: synth floorplan-plan floorplan place layout-defs placed-netlist check-place timing picture equivalence FORCE
+.PHONY: synth floorplan-plan floorplan place layout-defs placed-netlist check-place timing picture equivalence \
+	netlist-equivalence FORCE
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, whatever their dates. Each stamp holds that hash and is
@@ -166,14 +167,15 @@ EQUIVALENCE_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21
 EQUIVALENCE_WALL = 1500
 comma = ,
 
-equivalence: $(RESULTS)/3_place.v $(NETLIST)
+EQUIVALENCE_NETLIST ?= $(RESULTS)/3_place.v
+
+equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
 	rm -rf $(BUILD)/equivalence
 	mkdir -p $(BUILD)/equivalence/in
 	$(SYNTH_EXE) ref --top montbard_ft $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
 		--findings $(BUILD)/equivalence/findings.txt -o $(BUILD)/equivalence/in/reference.v $(RTL_FILES) \
 		> $(BUILD)/equivalence/reference.log 2>&1 || (tail -20 $(BUILD)/equivalence/reference.log; exit 1)
-	sed -z -e 's/,\s*scan_out)/)/' -e 's/\n\s*scan_out,/\n/' -e 's/ output \[23:0\] scan_out;/ wire [23:0] scan_out;/' \
-		$(RESULTS)/3_place.v > $(BUILD)/equivalence/in/netlist.v
+	$(PYTHON) scripts/equivalence_netlist.py $(EQUIVALENCE_NETLIST) $(BUILD)/equivalence/in/netlist.v
 	cp -r $(STAGES_DIR) $(BUILD)/equivalence/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -197,6 +199,35 @@ equivalence: $(RESULTS)/3_place.v $(NETLIST)
 	} > $(BUILD)/equivalence/job.yaml
 	cd $$(realpath $(BUILD)/equivalence) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -15 run.log; echo "equivalence exit status $$status"; exit $$status
+
+# NETLIST AGAINST NETLIST
+# An ECO's final netlist against the synthesized netlist of the RTL it was made to, register by register under
+# the same names. The RTL's reference can't pair registers by name (its X needs free registers), and with free
+# registers no relation between the ECO's netlist and the RTL was found in 25 minutes, so the proof is taken in
+# two steps: make equivalence for the synthesized netlist, then this. The lockup latches feed only scan inputs,
+# which scan_en held at 0 deselects, so the candidate's copy has them as buffers.
+EQUIVALENCE_GOLDEN ?= $(NETLIST)
+
+netlist-equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_GOLDEN)
+	rm -rf $(BUILD)/netlist_equivalence
+	mkdir -p $(BUILD)/netlist_equivalence/in
+	$(PYTHON) scripts/equivalence_netlist.py $(EQUIVALENCE_GOLDEN) $(BUILD)/netlist_equivalence/in/golden.v
+	$(PYTHON) scripts/equivalence_netlist.py --lockups-as-buffers $(EQUIVALENCE_NETLIST) $(BUILD)/netlist_equivalence/in/netlist.v
+	{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
+	  echo "verilog_design1_top: 'montbard_ft'"; \
+	  echo "verilog_design2_top: 'montbard_ft'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 'apb_pclk', 'tap_tck']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equivalence.log"; \
+	} > $(BUILD)/netlist_equivalence/job.yaml
+	cd $$(realpath $(BUILD)/netlist_equivalence) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -15 run.log; echo "netlist equivalence exit status $$status"; exit $$status
 
 FORCE:
 
