@@ -13,6 +13,8 @@ BUILD ?= build/flow
 SDC_DIR = constraints
 SIGNOFF_CONFIG = signoff/montbard_ft.toml
 SIGNOFF_NAME = montbard_ft
+REVISION_BASE = $(if $(filter c,$(REVISION)),$(dir $(BUILD))revb,$(BUILD))
+REVISION_BASE_REVISION = b
 else ifeq ($(GRADE),1250)
 BUILD ?= build/g1250
 CORE_PERIOD_PS = 800
@@ -24,6 +26,8 @@ RELEASED_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/montbard_ft_$(corner)
 RELEASED_TABLE =
 TEST_ACCESS_FACTS = $(BUILD)/test_access.toml
 REVISION_BUILD ?= $(dir $(BUILD))g1250_rev$(REVISION)
+REVISION_FACTS = $(REVISION_BUILD)/grade/test_access.toml
+REVISION_DESIGN = $(REVISION_BUILD)/grade/design.json
 GRADE_FILES_ERROR := $(shell $(PYTHON) scripts/grade_files.py --period-ps $(CORE_PERIOD_PS) --out $(BUILD) 2>&1)
 ifneq ($(GRADE_FILES_ERROR),)
 $(error $(GRADE_FILES_ERROR))
@@ -36,27 +40,31 @@ export SDC_DIR
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade signoff ci clean
+.PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade \
+	signoff-revision signoff ci clean
 
-# Every result from committed files: the layouts and hand-off views of both grades, and revision B's metal-only
-# ECO of the 1.125 GHz grade with its views.
+# Every result from committed files: the layouts and hand-off views of both grades, revision B's metal-only
+# ECO of the 1.125 GHz grade, and revision C's functional ECO of both grades, with their views.
 GRADE_1250_BUILD = $(dir $(BUILD))g1250
 GRADE_1250 = $(MAKE) --no-print-directory GRADE=1250 BUILD=$(GRADE_1250_BUILD)
 
 ifeq ($(GRADE),1125)
-all: views $(RESULTS)/3_place.def revision grade-1250
+all: views $(RESULTS)/3_place.def revision revision-c grade-1250
 else
-all: views $(RESULTS)/3_place.def
+all: views $(RESULTS)/3_place.def revision-c
 endif
 
+revision-c:
+	$(MAKE) --no-print-directory revision REVISION=c
+
 grade-1250:
-	$(GRADE_1250) views layout-defs
+	$(GRADE_1250) views layout-defs revision-c
 
 # Any target of the 1.25 GHz grade, such as grade-1250-check-place
 grade-1250-%:
 	$(GRADE_1250) $*
 
-.PHONY: grade-1250
+.PHONY: grade-1250 revision-c
 
 # RTL LINT
 lint:
@@ -78,8 +86,8 @@ check-floorplan: $(RESULTS)/3_place.def
 # SIGN-OFF
 SIGNOFF_OUT ?= $(dir $(BUILD))signoff
 
-REVISION_CONFIG = signoff/montbard_ft_rev$(REVISION).toml
-REVISION_VARS = -D build=$(BUILD) -D revision=$(REVISION_BUILD)
+REVISION_CONFIG = signoff/$(SIGNOFF_NAME)_rev$(REVISION).toml
+REVISION_VARS = -D build=$(BUILD) -D revision=$(REVISION_BUILD) $(if $(filter c,$(REVISION)),-D base=$(REVISION_BASE))
 QUICK_GROUPS = lock,design,bench,coverage,mutants
 
 signoff-quick:
@@ -120,24 +128,32 @@ signoff-grade: views $(RESULTS)/3_place.def
 	done; \
 	exit $$failed
 
-# Both grades and the revision
+# One revision's sign-off and the project's checks of its final design
+signoff-revision: revision
+	failed=0; \
+	signoff run $(REVISION_CONFIG) $(REVISION_VARS) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(REVISION_CHECKS); do \
+		echo "=== $(SIGNOFF_NAME) revision $(REVISION): $$check"; \
+		$(MAKE) --no-print-directory revision-check-$$check || { failed=1; echo "=== $(SIGNOFF_NAME) revision $(REVISION): $$check FAILED"; }; \
+	done; \
+	exit $$failed
+
+# Both grades and their revisions
 ifeq ($(GRADE),1125)
 signoff: all
 	failed=0; \
 	$(MAKE) --no-print-directory signoff-grade || failed=1; \
-	signoff run $(REVISION_CONFIG) $(REVISION_VARS) $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(REVISION_CHECKS); do \
-		echo "=== revision $(REVISION): $$check"; \
-		$(MAKE) --no-print-directory revision-check-$$check || { failed=1; echo "=== revision $(REVISION): $$check FAILED"; }; \
-	done; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=b || failed=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=c || failed=1; \
 	$(GRADE_1250) signoff-grade || failed=1; \
+	$(GRADE_1250) signoff-revision REVISION=c || failed=1; \
 	exit $$failed
 else
 signoff: signoff-grade
 endif
 
 revision-check-%: revision
-	$(MAKE) --no-print-directory $* BUILD=$(REVISION_BUILD) TEST_ACCESS_FACTS=$(REVISION_SOURCE)/doc/test_access.toml \
+	$(MAKE) --no-print-directory $* BUILD=$(REVISION_BUILD) TEST_ACCESS_FACTS=$(REVISION_FACTS) \
 		FINAL_TARGETS_PLACED=$(RESULTS)/3_place.def $(REVISION_OLD) -o $(RESULTS)/3_place.def
 
 # Vt share, the M7 reservation and the IDCODE pairs of the routed design. A revision's placement is revision A's.

@@ -36,6 +36,22 @@ dict for {label patterns} $pin_groups {
     lappend labels $label [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# CELLS OF AN ECO
+# HIGHLIGHT names the cells to show, with the register file's cells beside them, in a window around them.
+if {[info exists ::env(HIGHLIGHT)]} {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {![string match $::env(HIGHLIGHT) [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend xs [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+        lappend ys [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+    }
+    if {![llength $xs]} { error "no cell matches $::env(HIGHLIGHT)" }
+    set ::highlight_area [list [expr {[tcl::mathfunc::min {*}$xs] - 10}] [expr {[tcl::mathfunc::min {*}$ys] - 10}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + 10}] [expr {[tcl::mathfunc::max {*}$ys] + 10}]]
+}
+
 # VIEW
 # The supply grid and the signal wires hide the cells at this scale, so cells, macros and blockages are drawn
 # alone. Window cells are green, and the channels' read registers, comparators and key copies yellow.
@@ -53,8 +69,13 @@ proc draw {} {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Misc/Scale bar" visible false
+    set area [list 0 0 $width $height]
     if {[info exists ::markers]} {
         gui::select_marker_category $::markers
+    } elseif {[info exists ::env(HIGHLIGHT)]} {
+        select -type Inst -name "u_regfile.*" -highlight 0
+        select -type Inst -name $::env(HIGHLIGHT) -highlight 1
+        set area $::highlight_area
     } else {
         select -type Inst -name "u_pipeline.u_window.*" -highlight 0
         foreach name {u_pipeline.u_way0.* u_pipeline.g_way* u_pipeline.g_channel_key*} {
@@ -70,7 +91,7 @@ proc draw {} {
             gui::add_label $x [expr {$y + 1.0}] $label "bottom center" white 12
         }
     }
-    save_image -area [list 0 0 $width $height] -width $::env(WIDTH) $::env(IMAGE)
+    save_image -area $area -width $::env(WIDTH) $::env(IMAGE)
 }
 
 # The README's picture stays under about 300 kB at this width.

@@ -23,6 +23,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--period-ps", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--facts", default="doc/test_access.toml")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     period_ns = args.period_ps / 1000
@@ -34,21 +36,21 @@ def main():
         write(out / "constraints" / f"{mode}.sdc", text + source.read_text())
 
     # DESIGN DESCRIPTION
-    design = json.loads(pathlib.Path("design.json").read_text())
+    design = json.loads(pathlib.Path(args.design).read_text())
     clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1:
-        sys.exit("design.json: no single clock on port clk")
+        sys.exit(f"{args.design}: no single clock on port clk")
     clocks[0]["period_ns"] = period_ns
     clocks[0]["target_ns"] = period_ns
     design["flow"]["sdc"] = [str(out / "constraints" / "func.sdc")]
     write(out / "design.json", json.dumps(design, indent=2) + "\n")
 
     # TEST FACTS
-    facts = pathlib.Path("doc/test_access.toml").read_text()
+    facts = pathlib.Path(args.facts).read_text()
     facts, capture = re.subn(r"(?m)^capture_period_ns = .*$", f"capture_period_ns = {period_ns}", facts)
     facts, clock = re.subn(r"(?m)^clk = .*$", f"clk = {period_ns}", facts)
     if capture != 1 or clock != 1:
-        sys.exit("doc/test_access.toml: capture period or clk period not found once")
+        sys.exit(f"{args.facts}: capture period or clk period not found once")
     write(out / "test_access.toml", facts)
 
 
