@@ -28,6 +28,7 @@ module montbard_ft_tb;
   localparam logic [11:0] ADDR_CNT_FULLS = 12'h090;
   localparam logic [11:0] ADDR_CNT_CHAIN_STEPS = 12'h094;
   localparam logic [11:0] ADDR_CNT_WINDOW_STALLS = 12'h098;
+  localparam logic [11:0] ADDR_CNT_ALIAS = 12'h0c0;
   localparam logic [11:0] ADDR_ENTRY_SEL = 12'h100;
   localparam logic [11:0] ADDR_ENTRY_DATA = 12'h104;
   localparam logic [11:0] ADDR_ENTRY_CMD = 12'h114;
@@ -2348,6 +2349,7 @@ module montbard_ft_tb;
     wait_quiet("counters");
     check_idle("after traffic, enable 1");
     check_counters("counters");
+    alias_error_case();
     write_ok(ADDR_CTRL, 32'h9);
     model_clear_counters();
     expect_read(ADDR_CTRL, 32'h1, 32'hffff_ffff, "CTRL after counter_clear");
@@ -2454,6 +2456,7 @@ module montbard_ft_tb;
     check_chain_free("after core reset");
 
     idle_in_stream_case();
+    idle_s0_case();
     slow_core_case();
     access_in_core_reset_case();
   endtask
@@ -2550,6 +2553,89 @@ module montbard_ft_tb;
     wait_drain(1000);
     if (reads < 50) begin
       fail($sformatf("only %0d STATUS reads during the stream", reads));
+    end
+  endtask
+
+  // Revisions A and B have no counter alias at 0x0c0 to 0x0d8, so both reads and writes there are errors, and
+  // the counters keep their values.
+  task automatic alias_error_case();
+    logic [31:0] kept [7];
+    logic [31:0] value;
+    logic [11:0] address;
+    bit slverr;
+    for (int i = 0; i < 7; i++) begin
+      read_ok(ADDR_CNT_LOOKUPS + 12'(4 * i), kept[i]);
+    end
+    if (kept[0] == 0 || kept[1] == 0 || kept[2] == 0) begin
+      fail("alias case: counters still 0, so a cleared counter would not show");
+    end
+    for (int i = 0; i < 7; i++) begin
+      address = ADDR_CNT_ALIAS + 12'(4 * i);
+      apb_read(address, value, slverr);
+      if (!slverr || value !== '0) begin
+        fail($sformatf("read of alias %h on the released map: pslverr %b data %h", address, slverr, value));
+      end
+      write_refused(address, 32'h0);
+      write_refused(address, 32'hffff_ffff);
+    end
+    for (int i = 0; i < 7; i++) begin
+      expect_read(ADDR_CNT_LOOKUPS + 12'(4 * i), kept[i], 32'hffff_ffff, "counter after alias accesses");
+    end
+    check_counters("counters after alias accesses");
+  endtask
+
+  // In a stream with one request in flight, each new request is in S0 alone for one cycle, while S1 to S6 are
+  // empty. Every round moves the stream by one core cycle against apb_pclk, so over the rounds the STATUS read
+  // samples each cycle of the stream, whatever the ratio of the clocks.
+  task automatic idle_s0_case();
+    logic [31:0] status;
+    longint first_edge;
+    longint last_edge;
+    longint read_issue;
+    longint read_done;
+    int id;
+    int stream_length;
+    stream_length = 16;
+    set_ctrl(1'b1, 1'b0);
+    wait_quiet("S0 stream set-up");
+    for (int shift = 0; shift < 3 * LATENCY; shift++) begin
+      @(negedge apb_pclk);
+      fork
+        begin
+          repeat (shift) begin
+            @(negedge clk);
+          end
+          first_edge = -1;
+          last_edge = -1;
+          for (int i = 0; i < stream_length; i++) begin
+            send(fresh_key_no_chain(), 1'b0, id);
+            if (last_edge >= 0 && cycle - last_edge != LATENCY) begin
+              fail($sformatf("S0 stream request accepted %0d cycles after the previous one, not %0d",
+                             cycle - last_edge, LATENCY));
+            end
+            if (first_edge < 0) begin
+              first_edge = cycle;
+            end
+            last_edge = cycle;
+            idle(LATENCY - 1);
+          end
+        end
+        begin
+          repeat (10) begin
+            @(negedge apb_pclk);
+          end
+          read_issue = cycle;
+          read_ok(ADDR_STATUS, status);
+          read_done = cycle;
+        end
+      join
+      if (read_issue < first_edge + LATENCY || read_done > last_edge) begin
+        fail($sformatf("S0 stream round %0d: the STATUS read (%0d to %0d) is not inside the stream (%0d to %0d)",
+                       shift, read_issue, read_done, first_edge, last_edge));
+      end else if (status[STATUS_IDLE] !== 1'b0) begin
+        fail($sformatf("S0 stream round %0d: STATUS %h reads idle while a request is in flight", shift, status));
+      end
+      wait_drain(1000);
     end
   endtask
 
