@@ -2175,11 +2175,39 @@ module montbard_ft_tb;
       endcase
     end
     wait_drain(100000);
+    walker_response_in_stream_case(base);
     wait_quiet("walker");
     check_counters("walker");
     check_chain_free("walker");
     $display("note: %0d walker responses, %0d learns placed after a walk", walker_responses,
              walker_learn_placements);
+  endtask
+
+  // A walker response that meets a stream of responses at full rate asks for a bubble after 3 cycles, which
+  // reaches S6 about 6 edges later, so the stream delays it by a few cycles only.
+  task automatic walker_response_in_stream_case(input key_t base);
+    int alone;
+    int steps;
+    int id;
+    int latency;
+    int stream_length;
+    stream_length = 150;
+    walk_once(sibling_key(base, 1'b1), alone, steps);
+    wait_quiet("walker response in a stream");
+    send(sibling_key(base, 1'b1), 1'b0, id);
+    for (int i = 0; i < stream_length; i++) begin
+      send_quiet(fresh_key_no_chain(), 1'b0);
+    end
+    wait_drain(5000);
+    latency = result_latency.exists(id) ? int'(result_latency[id]) : -1;
+    $display("note: walk of %0d entries answered in %0d cycles alone and %0d in a stream", steps, alone, latency);
+    if (alone < 0 || latency < 0 || latency > alone + 16) begin
+      fail($sformatf("walker response in a stream of %0d lookups after %0d cycles, %0d alone", stream_length,
+                     latency, alone));
+    end
+    if (alone + 20 > stream_length) begin
+      fail("walker response in a stream: the stream ended too soon to hold it back");
+    end
   endtask
 
   // TEST: APB
@@ -3303,6 +3331,57 @@ module montbard_ft_tb;
   endtask
 
   // TEST: TAP
+  // The core's copies of the SCAN_CTRL bits are cleared by the core reset and by nothing else, and load only on
+  // an update event. A TAP reset clears the bits held in the TAP but keeps the request hold and the clock-gate
+  // force in the core, and a core reset alone clears them even though the TAP still holds a 1. Either bit stops
+  // acceptance. The force is set only with CTRL.pause at 1, as the Interface requires.
+  task automatic scan_copy_reset_case();
+    logic [31:0] status;
+    logic [23:0] scan;
+    string names [2] = '{"request hold", "clock-gate force"};
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      set_ctrl(1'b1, 1'b1);
+      wait_quiet("SCAN_CTRL copy set-up");
+      tap_scan_ctrl(bit_index == 0, bit_index == 1, scan);
+      repeat (60) begin
+        @(negedge clk);
+      end
+      set_ctrl(1'b1, 1'b0);
+      ready_must_be_low = 1'b1;
+      tap_reset();
+      repeat (60) begin
+        @(negedge clk);
+      end
+      read_ok(ADDR_STATUS, status);
+      if (status[STATUS_ACCEPTING]) begin
+        fail($sformatf("%s in the core cleared by a TAP reset", names[bit_index]));
+      end
+      ready_must_be_low = 1'b0;
+      tap_scan_ctrl(1'b0, 1'b0, scan);
+      repeat (60) begin
+        @(negedge clk);
+      end
+      read_ok(ADDR_STATUS, status);
+      if (!status[STATUS_ACCEPTING]) begin
+        fail($sformatf("%s not cleared by a SCAN_CTRL update of 0", names[bit_index]));
+      end
+
+      set_ctrl(1'b1, 1'b1);
+      tap_scan_ctrl(bit_index == 0, bit_index == 1, scan);
+      core_reset(CORE_RESET_CYCLES);
+      wait_init("core reset with the TAP holding SCAN_CTRL bits");
+      set_ctrl(1'b1, 1'b0);
+      repeat (60) begin
+        @(negedge clk);
+      end
+      read_ok(ADDR_STATUS, status);
+      if (!status[STATUS_ACCEPTING]) begin
+        fail($sformatf("%s back after a core reset alone, with no update event", names[bit_index]));
+      end
+      tap_scan_ctrl(1'b0, 1'b0, scan);
+    end
+  endtask
+
   task automatic test_tap();
     logic [63:0] captured;
     logic [63:0] pattern;
@@ -3424,6 +3503,7 @@ module montbard_ft_tb;
     end
     ready_must_be_low = 1'b0;
     tap_scan_ctrl(1'b0, 1'b0, scan);
+    scan_copy_reset_case();
     keys = {};
     for (int i = 0; i < 256; i++) begin
       keys.push_back(fresh_key());
