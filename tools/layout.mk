@@ -78,7 +78,7 @@ route-picture: $(RESULTS)/6_final.gds
 
 # Where an ECO's cells went, from the final DEF
 eco-picture: $(RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/montbard_ft_eco.png HIGHLIGHT='eco_rc_*' WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/montbard_ft_eco.png HIGHLIGHT='eco_rc_*' WIDTH=700 \
 		$(VIEW_EXE) -exit -no_init flow/picture.tcl
 
 # Run times of every stage

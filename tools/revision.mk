@@ -36,7 +36,7 @@ REVISION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(REVISION_RESULTS))/6_1_fill.odb \
 	-o $(abspath $(REVISION_RESULTS))/6_1_fill.sdc
 
-.PHONY: revision revision-source revision-synth revision-views revision-layout revision-equivalence
+.PHONY: revision revision-source revision-synth revision-views revision-layout revision-equivalence revision-release-views
 
 # A make called on the revision's own build folder (its views and checks) has none of these rules.
 ifneq ($(abspath $(BUILD)),$(abspath $(REVISION_BUILD)))
@@ -123,6 +123,13 @@ $(REVISION_BUILD)/views.done: $(REVISION_RESULTS)/6_final.gds $(REVISION_DESIGN)
 revision-views: $(REVISION_BUILD)/views.done
 
 revision: revision-synth revision-views
+
+# The revision's timing models into views/, for sign-off's rebuilt check
+REVISION_RELEASED_DIR ?= views/rev$(REVISION)
+
+revision-release-views: revision-views
+	$(MAKE) --no-print-directory release-views BUILD=$(REVISION_BUILD) RELEASED_DIR=$(REVISION_RELEASED_DIR) RELEASED_TABLE= \
+		RELEASED_VIEWS='$(foreach corner,$(VIEW_CORNERS),$(REVISION_BUILD)/views/montbard_ft_$(corner).lib)' $(REVISION_OLD)
 
 # The revision's final netlist against the patched RTL, in two steps: the patched synthesis against the RTL with
 # its own hints, then the final netlist against the patched synthesis, register by register.
