@@ -28,6 +28,7 @@ TEST_ACCESS_FACTS = $(BUILD)/test_access.toml
 REVISION_BUILD ?= $(dir $(BUILD))g1250_rev$(REVISION)
 REVISION_FACTS = $(REVISION_BUILD)/grade/test_access.toml
 REVISION_DESIGN = $(REVISION_BUILD)/grade/design.json
+REVISION_RELEASED_DIR = views/1250mhz_rev$(REVISION)
 GRADE_FILES_ERROR := $(shell $(PYTHON) scripts/grade_files.py --period-ps $(CORE_PERIOD_PS) --out $(BUILD) 2>&1)
 ifneq ($(GRADE_FILES_ERROR),)
 $(error $(GRADE_FILES_ERROR))
@@ -41,7 +42,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade \
-	signoff-revision signoff ci clean
+	signoff-revision signoff ci clean counter-unit
 
 # Every result from committed files: the layouts and hand-off views of both grades, revision B's metal-only
 # ECO of the 1.125 GHz grade, and revision C's functional ECO of both grades, with their views.
@@ -75,6 +76,18 @@ lint:
 # REFERENCE MODEL
 test-model:
 	$(PYTHON) -m pytest -q tests
+
+# COUNTER UNIT BENCH
+# Saturation is 2^32 events away, out of the top-level bench's reach, so the revision's counter has a bench of its
+# own, which starts the count near the top.
+counter-unit: revision-source
+	rm -rf $(REVISION_BUILD)/counter_unit
+	verilator --binary --timing -Wno-fatal --top-module ft_counter_tb -Mdir $(REVISION_BUILD)/counter_unit \
+		$(REVISION_SOURCE)/rtl/ft_counter.sv $(REVISION_SOURCE)/tb/ft_counter_tb.sv > $(REVISION_BUILD)/counter_unit.log 2>&1 \
+		|| (tail -20 $(REVISION_BUILD)/counter_unit.log; exit 1)
+	$(REVISION_BUILD)/counter_unit/Vft_counter_tb > $(REVISION_BUILD)/counter_unit/run.log 2>&1; \
+		grep -E '^UNIT (PASS|FAIL)' $(REVISION_BUILD)/counter_unit/run.log; \
+		grep -qx 'UNIT PASS' $(REVISION_BUILD)/counter_unit/run.log && ! grep -q -E 'UNIT FAIL|%Error' $(REVISION_BUILD)/counter_unit/run.log
 
 # FLOORPLAN AND SCAN TARGETS
 LEF_DIR = $(PLATFORM_DIR)/lef

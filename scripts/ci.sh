@@ -3,9 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(test-model signoff-quick place check-place check-floorplan scan-check-placed reset-check-placed signoff-early equivalence
-       views signoff-rebuilt scan-check-final tap-bist-check-final check-views-sdc check-timing-model check-final-targets
-       signoff-quick-revision revision revision-check-tap-bist-check-final idle-x-check
+# The views, the final checks and revision B's layout moved out to make signoff, which runs them on every build.
+steps=(test-model signoff-quick "signoff-quick-revision REVISION=c" "counter-unit REVISION=c" place check-place check-floorplan scan-check-placed
+       reset-check-placed signoff-early equivalence idle-x-check
        grade-1250-signoff-design grade-1250-place grade-1250-check-place grade-1250-check-floorplan)
 passed=0
 failed=0
@@ -14,7 +14,7 @@ failures=()
 for step in "${steps[@]}"; do
   echo "=== $step"
   start=$(date +%s)
-  if make --no-print-directory "$step"; then
+  if make --no-print-directory $step; then
     passed=$((passed + 1))
     echo "=== $step passed in $(( $(date +%s) - start )) s"
   else
