@@ -4,11 +4,11 @@ Design review
 montbard_ft is a d-left hashed flow table with a chain bank, an in-flight window and a chain walker beside a
 seven-stage pipeline, with APB, a TAP, scan and memory BIST. We had its plan reviewed twice before design work, each
 time against the requirements and the plan alone, by working concrete cases through it. The plan's section on the
-1.25 GHz grade was reviewed once more, and the RTL change that it asked for once on its own. Each fault below has
-its failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers
-it. Bench runs are named by their ``+test`` argument, ``make model`` is the model check of the window, the walker
-and the clock-domain handshakes, and flow runs are named by the check that judges them. Faults found later, by the
-models and the testbench, are in the last table in the same form.
+1.25 GHz grade was reviewed once more, the RTL change that it asked for once on its own, and the plan for revision C
+once. Each fault below has its failing case, its severity, the change made to the plan or the reason for none, and
+the test or run that covers it. Bench runs are named by their ``+test`` argument, ``make model`` is the model check
+of the window, the walker and the clock-domain handshakes, and flow runs are named by the check that judges them.
+Faults found later, by the models and the testbench, are in the last table in the same form.
 
 First review of the plan
 ------------------------
@@ -456,6 +456,73 @@ per mille, BIST 5,410 cycles). Both 800 ps layouts have 12,700 flops, 50 clock g
 ``SCAN_CHAIN_LENGTH`` is unaffected. No script, constraint or sign-off file named ``u_s0``, and the five fault
 patches still apply.
 
+Review of revision C
+--------------------
+
+The plan for revision C, clearing reads of the seven counters at an alias range made as a functional ECO on the
+released layouts, was reviewed once with the released Interface, Specification and register file as context. The
+review looked for faults at limits, errors, resets and mode changes and against the timing budgets. Five faults
+were found, none of them high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - A clearing read of a counter at 1,000,000 is taken by the core, which restarts the counter, and then
+       ``apb_presetn`` falls. The acknowledge returns to an APB side that no longer owns the transfer, so the value
+       is dropped, and the master's retry reads only the events since the restart.
+     - medium
+     - None in the logic, since a command that has reached the core completes there exactly once. The loss is
+       stated in the Interface's counters section and in the APB reset's row, and the Integration notes tell
+       software to treat an APB reset as a gap in its statistics.
+     - revision C's bench ``resets``: an APB reset alone in each of 12 ``apb_pclk`` cycles of a clearing read,
+       then the next read, against the model (4 counts lost in the core, 8 reads finished)
+   * - E2
+     - The plan had software tell revision C by IDCODE version 3, but IDCODE is read only through the TAP, which the
+       chip wires to its test network, so the statistics driver on APB cannot read it.
+     - medium
+     - Software reads an alias. Revisions A and B end it with ``apb_pslverr``, because the address is not in their
+       map, and revision C returns a count. IDCODE version 3 stays for test.
+     - revision C's bench ``apb`` (clearing and plain reads, alias writes); the released bench's ``apb`` (every
+       alias read and write ends with ``apb_pslverr``)
+   * - E3
+     - About 32 gates a counter on the next-state inputs change about 450 nets before any rip-up, and the 1.25 GHz
+       grade's only ECO trial ripped up 3 neighbours for 2 moved nets, so a goal of 600 rerouted nets would fail.
+     - medium
+     - The change is made with the fewest nets. The netlists have no zeroing net per counter: one tree of buffers
+       and inverters carries core reset OR ``counter_clear`` to all seven counters, with pins of several counters
+       on each net. Each counter's pins on that tree move to a zeroing net of its own, which the strobe joins, and
+       only bit 0 gets a gate, for its increment. The goals on cells added and nets rerouted come from a trial on
+       each grade.
+     - runs record Revision C; sign-off ``frozen`` and ``goals`` of both revision C configurations
+   * - E4
+     - A mode bit ``CTRL.read_clear`` is rewritten by every ``CTRL`` write, so a control driver that resumes traffic
+       with ``CTRL = 1`` turns clearing off, and a poller that adds its reads counts 1G + 2G + 3G for 3G events.
+     - low
+     - Clearing reads are an alias range (0x0C0 to 0x0D8) with no mode bit. No flop is added, so the clock tree and
+       the scan chains stay as they are.
+     - revision C's bench ``random`` (``CTRL`` writes in mid-poll, clearing reads that add up to every event);
+       sign-off ``frozen`` (clock tree kept)
+   * - E5
+     - The 3.8 s saturation bound holds at 1.125 GHz only. A counter that counts every cycle saturates after 3.44 s
+       at 1.25 GHz.
+     - low
+     - The bound is given for each grade (2^32 cycles: 3.82 s at 889 ps, 3.44 s at 800 ps) wherever software is
+       told how often to poll.
+     - Integration notes, section Counters and revision C; Interface, section Counters
+
+Checked and found sound: a clearing read in the same cycle as an increment (the old value is read and the counter
+restarts at 1), against ``counter_clear`` (a registered pulse a whole handshake away from the next access), against
+a core reset (the reset wins), at saturation, one register access per transfer, the IDCODE version 3 value and the
+order of the revision script after the ECO, the LEF of an ECO routed on M1 to M6, and one gate level in the counter
+and port classes at 800 ps.
+
 Found by the models and the testbench
 -------------------------------------
 
@@ -534,22 +601,40 @@ Found by the models and the testbench
      - sign-off mutant check (survivor)
    * - M4
      - Mutant survivor: bit 0 of a constant inverted in the allocation's load of a window entry's location
-       (``rtl/ft_window.sv``, the ``entry_location`` register). The mutant check proved it equivalent before the S0
-       change; since then its proof ends at the check's time limit without an answer, and the testbench does not
-       catch it.
+       (``rtl/ft_window.sv``, the ``entry_location`` register), which turns on the mark write during the
+       allocation into window entry 21, so that the entry loads ``mark_location`` instead of ``alloc_location``.
+       The resolve stage drives both with the new location for a placement or a spill. They differ only for a
+       request sent to the walker, where ``alloc_location`` is 0. A waiting entry's location is read only through
+       ``walker_location`` while ``found`` is set, the load clears ``found``, and only a mark sets it, in the same
+       edge that writes ``mark_location``. Head correction and the chain write read the location of live spills
+       only.
      - low
-     - None in the design. Undecided, so counted as a survivor (V7).
-     - sign-off mutant check (survivor)
+     - None: no output can change, so no test can catch it. The mutant check proves it equivalent on revision C's
+       RTL in both grades; on the released RTL its proof still ends at the check's time limit, so it counts as a
+       survivor there (V7).
+     - sign-off mutant check (survivor on the released RTL, proved on revision C's)
    * - M5
-     - Mutant survivor of the 1.25 GHz grade only: ``~s0_valid`` stuck at 1 in ``pipe_idle``
-       (``rtl/ft_pipeline.sv``), so that idle ignores a request held in S0 alone. The bench's ``apb`` test catches
-       it at the 889 ps period but not at 800 ps. The likely cause, not traced further, is that the core clock
-       then meets the 4 ns APB clock at other phases, so that no indirect command waits in a cycle in which only
-       S0 holds a request.
+     - Mutant survivor of the 1.25 GHz grade in release 1.4: ``~s0_valid`` stuck at 1 in ``pipe_idle``
+       (``rtl/ft_pipeline.sv``), so that idle ignores a request held in S0 alone. The ``apb`` test caught it at
+       889 ps but not at 800 ps, and with another simulator seed it missed it at 889 ps as well, so the catch rested
+       on where the clocks happened to meet.
      - low
-     - Listed as a weakness of the testbench at that period. The testbench is locked, so no test was added; the
-       RTL is unchanged.
-     - sign-off mutant check of ``montbard_ft_1250mhz`` (survivor)
+     - A test of the ``apb`` run sends lookups exactly every 7 cycles, so that each new request sits in S0 alone for
+       a cycle, and shifts the stream one core cycle against ``apb_pclk`` over 21 rounds, so that STATUS is read in
+       every cycle of the hand-over. Every read must show idle 0. The mutant now fails the run at 889 ps and at
+       800 ps, with seeds 1, 2, 3 and 7, and the 1.25 GHz grade scores 27 of 30.
+     - bench ``apb``; sign-off mutant check of both grades
+   * - M6
+     - A second draw of mutants (``--seed 2``, not the draw that sign-off judges) scores 25 of 30 on the released
+       and on revision C's RTL, one below the bar, and 17 of 20 in control. Two of its survivors (a walker response
+       held back behind a full-rate stream, and the core's SCAN_CTRL copies across resets) were answered by tests
+       in the ``walker`` and ``tap`` runs. Survivors 0, 25 and 101 (window entries' ``chain_done``, ``superseded``
+       and ``spill_q``), 5 (a slot queue pointer bit), 11 (like M1), 29 (the REPLAY compare), 94 (the reset of one
+       entry's state) and 97 (``func_ce``) remain.
+     - low
+     - Listed as a weakness of the testbench. 25 and 101 look catchable with back-to-back spills of one bucket at
+       high window slots, which is not written yet.
+     - the second draw only, run outside sign-off
 
 Found in closure and hand-off
 -----------------------------

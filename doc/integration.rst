@@ -179,7 +179,8 @@ Every flop is a resetless scan flop, so each reset acts only while its own clock
        pending APB command are dropped, and the core copies of the SCAN_CTRL bits are cleared
    * - ``apb_presetn`` low
      - 4 ``apb_pclk`` cycles
-     - the APB side only; configuration, table and traffic are left alone
+     - the APB side only; configuration, table and traffic are left alone. In revision C, a clearing read that it
+       aborts after the command has reached the core has restarted its counter, and that count is lost.
    * - TAP reset
      - 5 rising edges of ``tap_tck`` with ``tap_tms`` high
      - the TAP controller to Test-Logic-Reset with IDCODE selected and its SCAN_CTRL bits cleared; the core is not
@@ -363,6 +364,13 @@ floorplan script writes the table below from its own slots.
      - 0
      - ``32'h24d46001``
      - the metal-only ECO on revision A's routed database (``make revision``), bits 28 and 29 moved
+   * - C
+     - 3
+     - 0
+     - ``32'h34d46001``
+     - the functional ECO of the clearing reads (Counters and revision C), on revision B's routed database in the
+       1.125 GHz grade and on the grade's revision A in the 1.25 GHz grade, then bit 28 (from B) or bit 29 (from A)
+       moved (``make revision REVISION=c``)
 
 Revisions A and B share the LEF and the three Liberty models, and the sign-off of B holds its rebuilt LEF and
 models to the committed ones. GDS, netlist, SPEF, SDC and the test access description are each revision's own and
@@ -397,6 +405,29 @@ The revisions above are of the 1.125 GHz grade. On the 1.25 GHz grade's routed d
 neighbouring nets again, and two of them gained a via to M4 below the pairs, where the grade's bit nets run about
 18 um south to their capture cells. Its frozen check therefore fails on V3 and M4 (5 nets rerouted), and a revision
 of that grade is not yet metal-only within M1 to M3 (runs record The 1.25 GHz grade).
+
+Counters and revision C
+-----------------------
+
+In revision C every counter can also be read at a clearing alias, ``CNT_LOOKUPS_RC`` to ``CNT_WINDOW_STALLS_RC``
+at 0x0C0 to 0x0D8 (Interface, section Counters). A read there returns the count and restarts the counter, keeping
+an event of the same cycle for the next read, so the values read add up to every event. A statistics driver polls
+the aliases and adds what it reads to its own totals, and never writes ``CTRL.counter_clear``. Reads at 0x080 to
+0x098 still return the count without clearing it.
+
+At start-up the driver reads one alias, for example 0x0C0. Revisions A and B end that read with ``apb_pslverr``,
+because the address is not in their map, and the driver then falls back to plain reads and ``CTRL.counter_clear``.
+Revision C returns a count, which belongs in the totals. IDCODE version 3 marks revision C for test only, since the
+TAP is wired to the chip's test network.
+
+A counter that counts in every cycle saturates after 2^32 core cycles, 3.82 s in the 1.125 GHz grade and 3.44 s in
+the 1.25 GHz grade, so the driver must read each alias more often than that at its grade. A core reset clears every
+counter, and an APB reset can abort a clearing read after the core has restarted the counter, so the driver treats
+either reset as a gap in its statistics.
+
+A chip team takes revision C of the grade that it has chosen. Revision C keeps the outline, pins, LEF, clock tree,
+scan chains and test access procedures of release 1.4, but its netlist, SPEF, timing models and GDS are new, and
+patterns must be simulated again on its netlist, since it captures version 3.
 
 Known limits
 ------------

@@ -180,6 +180,18 @@ fails = "bench:run/test=window"
 patch = "tests/faults/window_reservation.patch"
 fails = "bench:run/test=window"
 
+# The four-state check of the idle request pins: req_ready follows the pins between requests, which the
+# two-state bench passes, and an unknown payload reaches S1 with a replay.
+[[fault]]
+patch = "tests/cases/idle_x_reservation.patch"
+command = "make idle-x-check BUILD=$build"
+says = "a response output or req_ready was unknown"
+
+[[fault]]
+patch = "tests/cases/idle_x_key_copy.patch"
+command = "make idle-x-check BUILD=$build"
+says = "S1 held an unknown value while valid"
+
 # HAND-OFF VIEWS
 # The committed LEF abstract and timing models equal those that make views builds from the routed block
 # (make release-views refreshes them).

@@ -34,9 +34,9 @@ name = "bist"
 sdc = ["$build/constraints/bist.sdc"]
 
 # FUNCTIONAL ECO
-# Revision C adds the counters' clearing reads to the grade's own revision A routed database: new cells in free sites, their
-# nets and the nets whose pins moved routed again, then the IDCODE version set to 3. No start cell moves or goes,
-# and no flop is added, so the clock tree and scan chains stay as they are.
+# Revision C adds the counters' clearing reads to the grade's revision A routed database: new cells in free
+# sites, their nets and the nets whose pins moved routed again, then the IDCODE version set to 3. No start cell
+# moves or goes, and no flop is added, so the clock tree and scan chains stay as they are.
 [frozen]
 start = "$base/results/asap7/montbard_ft/base/6_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
@@ -49,6 +49,18 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The trial of flow/clearing_read_eco.tcl on the grade's revision A added 45 cells (13 of address decode and
+# mapping, 7 strobes, 7 zeroing gates with 7 inverters, 7 restart gates and 4 increment gates) and routed 101 nets
+# again: 91 whose pins changed and 10 neighbours that the router took up. The layout repeats, so the goals are the
+# trial's.
+[[goal]]
+figure = "cells_added"
+max = 45
+
+[[goal]]
+figure = "nets_rerouted"
+max = 101
 
 # FAULTS
 # The ECO run again with the lookup counter left as it was. Its netlist then differs from the patched RTL's.
