@@ -203,7 +203,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
 # NETLIST AGAINST NETLIST
 # An ECO's final netlist against the synthesized netlist of the RTL it was made to, register by register under
 # the same names. The RTL's reference can't pair registers by name (its X needs free registers), and with free
-# registers no relation between the ECO's netlist and the RTL was found in 25 minutes, so the proof is taken in
+# registers no relation between the ECO's netlist and the RTL was found within 18 minutes, so the proof is taken in
 # two steps: make equivalence for the synthesized netlist, then this. The lockup latches feed only scan inputs,
 # which scan_en held at 0 deselects, so the candidate's copy has them as buffers.
 EQUIVALENCE_GOLDEN ?= $(NETLIST)
