@@ -10,68 +10,13 @@ Specification.
 Status
 ------
 
-Release 1.4 holds two grades of the block, built from one checkout: the 1.125 GHz grade, in revision A and in
-revision B, a metal-only ECO on revision A's routed database that sets the IDCODE version to 2 (Revisions below),
-and the 1.25 GHz grade (Grades below). The release sign-off of commit 1393425, run from a clean checkout, ended
-SIGNOFF PASS for all three with every fault caught, and the project's final checks passed on each. All three keep
-release 1.0's die, core, pins and LEF. The RTL change of this release (``req_valid`` off the S0 clock gate) changes
-no port's behaviour, but the timing models, netlists, SPEF and the test access description's chain order are new.
-Releases 1.0 to 1.3 were the layouts of commits f68fc62, d19bc9a, 2000543 and e76c512. The hand-off views below are
-built from the layouts by ``make``, and two clean builds give the same files.
-
-Grades
-------
-
-A chip team chooses a grade by its core clock. Both grades are drop-ins for the same slot: the same outline, pins,
-LEF abstract, M7 bands, power grid, bump plan, scan chains and test procedures, the same function and cycle
-latencies, and the same IDCODE. Each grade has its own Liberty models, netlist, SPEF, mode SDC and test access
-description (Release notes), so the chip's timing, power and pattern runs take the chosen grade's views. The
-1.25 GHz grade's models are committed in ``views/1250mhz``, and ``make GRADE=1250`` builds its views in
-``build/g1250/views``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - 1.125 GHz grade, revision A
-     - 1.25 GHz grade
-     - source
-   * - core clock at SS, 0.63 V, 100 C
-     - 889 ps
-     - 800 ps
-     - specification
-   * - worst setup slack at SS, every mode
-     - 64.1 ps
-     - 27.2 ps
-     - sign-off ``slack``
-   * - worst hold slack at FF and SS, every mode
-     - 14.9 ps (FF)
-     - 15.0 ps (FF)
-     - sign-off ``slack``
-   * - power at the workload (macros)
-     - 53.2 mW (29.6 mW)
-     - 59.4 mW (32.7 mW)
-     - sign-off ``power``, at the workload's own clock
-   * - leakage at the workload
-     - 1.27 mW
-     - 1.29 mW
-     - sign-off ``power``
-   * - static drop, worst rail
-     - 0.97%
-     - 0.99%
-     - sign-off ``ir``
-   * - cells synthesized, placed
-     - 47,973, 57,358
-     - 47,957, 58,330
-     - sign-off ``size``, ``placement``
-   * - SLVT share
-     - 6.5%
-     - 9.9%
-     - ``make check-final-targets``
-   * - shift skew that ``tap_tck`` may lead ``clk`` by, FF and SS
-     - 727, 741 ps
-     - 730, 753 ps
-     - ``make timing-excerpt``
+Release 1.5 holds five designs of the block, built from one checkout: in the 1.125 GHz grade, revision A, revision
+B (a metal-only ECO that sets the IDCODE version to 2) and revision C (a functional ECO on revision B's routed
+database that adds clearing reads of the counters and sets the version to 3), and in the 1.25 GHz grade (Grades
+below), revision A and revision C (the same functional ECO on its own revision A). All five keep release 1.0's
+die, core, pins and LEF. Revisions A and B and the 1.25 GHz grade's revision A are release 1.4's layouts, unchanged.
+The release's sign-off and figures are in the Release notes and the README. The hand-off views below are built from
+the layouts by ``make``, and two clean builds give the same files.
 
 Power and leakage count every macro at its Liberty power at the grade's clock, and the macros' figures rest on
 their typical-only model and are estimates. Between requests with ``req_ready`` high, the S0 register and the hash
@@ -204,13 +149,15 @@ The Interface, section Resets, gives what each port sees during and after each r
 Hand-off views
 --------------
 
-``make``, the Makefile's default, builds every view of both grades and both revisions from a clean checkout and the
-installed tools, and collects them in ``build/flow/views`` (revision A), ``build/revb/views`` (revision B) and
-``build/g1250/views`` (the 1.25 GHz grade). The release's contents are listed in the Release notes. The LEF abstract
-and the 1.125 GHz grade's three Liberty files are also committed in ``views/``, and the 1.25 GHz grade's in
-``views/1250mhz``, as the released views. ``make release-views`` (with ``GRADE=1250`` for the second grade)
-refreshes them from a build. Sign-off holds the committed copies to the rebuilt ones. The other views are large and
-are not committed.
+``make``, the Makefile's default, builds every view of the five designs from a clean checkout and the installed
+tools, and collects them in ``build/flow/views`` (1.125 GHz, revision A), ``build/revb/views``,
+``build/revc/views``, ``build/g1250/views`` (1.25 GHz, revision A) and ``build/g1250_revc/views``. The release's
+contents are listed in the Release notes. The LEF abstract is one for all five and is committed in ``views/``, with
+the Liberty models of the 1.125 GHz grade's revisions A and B; revision C's models are committed in ``views/revc``,
+and the 1.25 GHz grade's in ``views/1250mhz`` and ``views/1250mhz_revc``. ``make release-views`` (with
+``GRADE=1250`` for the second grade, and ``make revision-release-views REVISION=c`` for revision C) refreshes them
+from a build. Sign-off holds the committed copies to the rebuilt ones. The other views are large and are not
+committed.
 
 .. list-table::
    :header-rows: 1

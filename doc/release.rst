@@ -1,10 +1,12 @@
 Release notes
 =============
 
-Release 1.4 is commit 1393425. It holds two grades of montbard_ft and a second revision of the first, all built
-by ``make`` from that checkout and signed off by ``make signoff`` (runs record The 1.25 GHz grade).
+Release 1.5 is commit RELEASE_COMMIT. It holds five designs of montbard_ft: revision A of each grade, built from the
+RTL, revision B of the 1.125 GHz grade, and revision C of each grade, which adds clearing reads of the counters by a
+functional ECO. All are built by ``make`` from that checkout and signed off by ``make signoff`` (runs record
+Revision C).
 
-.. list-table:: Grades and revisions
+.. list-table:: Designs
    :header-rows: 1
 
    * - design
@@ -25,72 +27,82 @@ by ``make`` from that checkout and signed off by ``make signoff`` (runs record T
      - metal-only ECO on revision A's final database (``flow/revision.tcl``, ``eco/revision_b.patch``)
      - ``signoff/montbard_ft_revb.toml`` (``montbard_ft-revb``)
      - ``a29d36297207``
-   * - 1.25 GHz grade
+   * - 1.125 GHz grade, revision C
+     - 889 ps
+     - ``32'h34d46001``, version 3, manufacturer 0
+     - functional ECO on revision B's final database (``flow/clearing_read_eco.tcl``, ``eco/revision_c.patch``),
+       then the IDCODE script
+     - ``signoff/montbard_ft_revc.toml`` (``montbard_ft-revc``)
+     - ``2112b99baa7d``
+   * - 1.25 GHz grade, revision A
      - 800 ps
      - ``32'h14d46001``, version 1, manufacturer 0
      - the same RTL and flow, ``make GRADE=1250``
      - ``signoff/montbard_ft_1250mhz.toml`` (``montbard_ft_1250mhz``)
      - ``516297980f16``
+   * - 1.25 GHz grade, revision C
+     - 800 ps
+     - ``32'h34d46001``, version 3, manufacturer 0
+     - the same functional ECO on the grade's revision A final database, then the IDCODE script
+     - ``signoff/montbard_ft_1250mhz_revc.toml`` (``montbard_ft_1250mhz-revc``)
+     - ``9858f49e0d67``
 
 Views
 -----
 
-Each design's views are written by ``make`` into its own folder. The LEF abstract is one for all three and is
-committed in ``views/``. The Liberty models of the 1.125 GHz grade are committed in ``views/`` and serve both of its
-revisions; the 1.25 GHz grade's are committed in ``views/1250mhz/``. Each sign-off holds its rebuilt LEF and models
-to the committed ones.
+Each design's views are written by ``make`` into its build folder: ``build/flow/views`` (1.125 GHz, A),
+``build/revb/views`` (B), ``build/revc/views`` (C), ``build/g1250/views`` (1.25 GHz, A) and
+``build/g1250_revc/views`` (1.25 GHz, C). The LEF abstract is one for all five, unchanged since release 1.0, and is
+committed in ``views/``. The Liberty models are committed as each sign-off holds them to the rebuilt ones:
+``views/`` for the 1.125 GHz grade's revisions A and B, ``views/revc/`` for its revision C, ``views/1250mhz/`` for
+the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - 1.125 GHz, revision A
-     - 1.125 GHz, revision B
-     - 1.25 GHz
+     - contents
      - committed
    * - ``montbard_ft.gds``
-     - ``build/flow/views``
-     - ``build/revb/views``
-     - ``build/g1250/views``
+     - the routed layout
      - no, its own in each
    * - ``montbard_ft.v``
-     - ``build/flow/views``
-     - ``build/revb/views``
-     - ``build/g1250/views``
+     - the final netlist
      - no, its own in each
    * - ``montbard_ft.lef``
-     - ``build/flow/views``
-     - ``build/revb/views``
-     - ``build/g1250/views``
-     - ``views/montbard_ft.lef``, the same for all three, unchanged since release 1.0
+     - outline, pins and obstructions
+     - ``views/montbard_ft.lef``, the same for all five
    * - ``montbard_ft_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``build/flow/views``
-     - ``build/revb/views``
-     - ``build/g1250/views``
-     - ``views/`` for the 1.125 GHz grade, ``views/1250mhz/`` for the 1.25 GHz grade
+     - timing models at SS, TT and FF
+     - yes, as above
    * - ``montbard_ft_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - ``build/flow/views``
-     - ``build/revb/views``
-     - ``build/g1250/views``
+     - parasitics of the final DEF
      - no, its own in each
    * - ``montbard_ft_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
-     - ``build/flow/views``
-     - ``build/revb/views``
-     - ``build/g1250/views``, at 800 ps
+     - the modes' constraints, at 800 ps for the 1.25 GHz grade
      - no
    * - ``montbard_ft_test_access.json``
-     - ``build/flow/views``, IDCODE ``0x14d46001``
-     - ``build/revb/views``, IDCODE ``0x24d46001``
-     - ``build/g1250/views``, IDCODE ``0x14d46001``, capture at 800 ps
+     - chains, TAP registers and BIST, with each design's IDCODE and, in the 1.25 GHz grade, capture at 800 ps
      - no, its own in each
    * - IDCODE pair table
-     - ``doc/id_cells.rst``
-     - the same places
-     - the same places
+     - ``doc/id_cells.rst``, the same places in all five
      - yes, written by the floorplan script
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
+
+- Revision C of both grades: clearing reads of the seven counters at 0x0C0 to 0x0D8 (Interface of revision C,
+  section Counters), IDCODE version 3, made by a functional ECO of 46 cells (1.125 GHz) and 45 cells (1.25 GHz)
+  on the closed layouts, with the outline, pins, LEF, clock tree and scan chains kept.
+- The testbench gains tests for the alias range on the released map, ``STATUS.idle`` with a request in S0 alone, a
+  walker response behind a full-rate stream and the SCAN_CTRL copies across resets. Revision A, B and the 1.25 GHz
+  grade's layouts are unchanged (same final DEFs as release 1.4).
+- A four-state check of the idle request pins (``make idle-x-check``) and its two faults.
+- CI keeps the quick groups, the flow through placement with its checks, the early sign-off, the equivalence proof
+  and the idle-pin check; the views, the final checks and revision B's layout run in ``make signoff``.
+
+Release 1.4: changes from release 1.3
+-------------------------------------
 
 - A 1.25 GHz grade, a drop-in for the same slot: same LEF, pins and outline, its own Liberty, netlist, SPEF, SDC
   and test access description.
@@ -102,3 +114,98 @@ Changes from release 1.3
 - Each macro counts its Liberty power alone; power and drop figures of the 1.125 GHz grade are lower than in
   release 1.3 for that reason.
 - Die, core, pins and LEF are unchanged.
+
+Earlier releases
+----------------
+
+Release 1.4 was commit 1393425: ``make signoff`` in a clean clone ended SIGNOFF PASS for ``montbard_ft`` (31
+checks, 20 of 20 faults, record 23 of 23 within 2%), ``montbard_ft-revb`` (32 checks) and ``montbard_ft_1250mhz``
+(31 checks, 18 of 18 faults), with the project's final checks passed on all three, in 89 minutes. Releases 1.3,
+1.2, 1.1 and 1.0 were the layouts of commits e76c512, 2000543, d19bc9a and f68fc62, signed off by the release
+sign-offs of commits 31d3ab1, f675c8c, 3970352 and 5c3fca7. The layout is repeatable: two clean builds give the
+same final DEF, netlist, views and reports byte for byte (runs records Repeatable layout and Release sign-off),
+and a build at four threads gave the same final DEF as one at eight (runs record Metal-programmable IDCODE).
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - command
+     - what it does
+   * - ``make``
+     - the layouts and every hand-off view of all five designs, in the folders listed under Views
+   * - ``make GRADE=1250 ...``
+     - any target for the 1.25 GHz grade, in its own build folder (also ``make grade-1250-TARGET``)
+   * - ``make revision``
+     - a revision (``REVISION``: ``b`` by default, a metal-only ECO on revision A's database; ``c``, the functional
+       ECO on the base's database, then the IDCODE script); ``REVISION_VERSION`` and ``REVISION_MANUFACTURER`` for
+       an IDCODE of a chip's own
+   * - ``make revision-equivalence REVISION=c``
+     - the project's proof of a revision's final netlist against its patched RTL, in two steps
+   * - ``make counter-unit REVISION=c``
+     - the unit bench of revision C's counter, at and below saturation
+   * - ``make ci``
+     - the CI steps (also ``.ci/run``): the quick sign-off groups (lock, design, bench, coverage, mutants) of
+       revisions A and C, the counter unit bench, the flow through placement with its checks, the early sign-off,
+       the equivalence proof, the idle-pin check, and the 1.25 GHz grade's lock and design groups, placement and
+       placement checks
+   * - ``make signoff``
+     - the release sign-off of all five designs (the configurations under Designs) and the project's final checks
+       on each
+   * - ``make synth``, ``make place``, ``make global-route``, ``make route``, ``make eco``, ``make final``
+     - synthesis and the layout stages
+   * - ``make views``, ``make release-views``
+     - the hand-off views, and the copy of the LEF and Liberty views into ``views/``
+   * - ``make timing-excerpt``, ``make cell-count``
+     - the classed worst paths of every mode and corner, and the cell count by kind at every stage
+   * - ``make route-picture``, ``make eco-picture``
+     - the README's picture, and where an ECO's cells went
+   * - ``make model``
+     - the Murphi protocol models (outside CI; needs Debian's ``rumur``)
+   * - ``make test-model``
+     - unit tests of the Python reference model
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - the SystemVerilog RTL, one module per file
+   * - ``models/``
+     - simulation models of the SRAM macro, the clock gate and the tie cells
+   * - ``tb/``
+     - the self-checking top-level testbench, its four-state wrapper for the idle-pin check
+   * - ``model/``
+     - the Python reference model and the Murphi protocol models
+   * - ``constraints/``
+     - SDC for the modes ``func``, ``shift``, ``capture`` and ``bist``, and for the flow, for both grades (the core
+       period in one variable)
+   * - ``flow/``
+     - flow settings, floorplan generation, power grid, placement, scan, ECO and view scripts
+   * - ``tools/``
+     - the tool layer: synthesis script, tool invocations, versions
+   * - ``scripts/``
+     - the project's own checks
+   * - ``signoff/``
+     - the sign-off configurations of the five designs, their shared settings, the specification's limits, the
+       faults that sign-off plants and the pending list
+   * - ``eco/``
+     - the patch of each revision to the RTL, testbench and documents
+   * - ``views/``
+     - the released LEF and Liberty views, written by ``make views`` and copied by ``make release-views`` (``make
+       revision-release-views`` for a revision); the other designs' Liberty views in ``views/revc/``,
+       ``views/1250mhz/`` and ``views/1250mhz_revc/``
+   * - ``doc/``
+     - specification, interface, design review, models, test access, integration notes, release contents
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
+   * - ``tests/``
+     - the reference model's tests, bad inputs of the project's checks, and the faults' patches

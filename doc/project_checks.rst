@@ -1,0 +1,83 @@
+Project checks
+==============
+
+Sign-off does not trace scan chains, simulate netlists from X, measure the floorplan targets or compare the views
+with the block, so short scripts of the project cover them. Each was seen to fail on a broken input, and for every
+check but the ECO scripts' own checks, the counter's unit bench and the timing excerpt, sign-off plants such an
+input again as a ``[[fault]]`` in every release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - check
+     - what it holds
+     - failing input it was seen to reject
+   * - ``scripts/check_floorplan.py``
+     - aspect, utilization at the floorplan, keep-outs, pin sides, macro order and orientation, 24 chains within
+       one flop, routing layers, the M7 bands
+     - ``tests/cases/floorplan_bad.def`` (37 misses)
+   * - ``flow/check_place.tcl`` (``make check-place``)
+     - in every mode: no unmatched constraint or unconstrained endpoint, legal placement, legal macros, connected
+       supplies
+     - the six faults of ``tests/cases/break_layout.tcl``, ``tests/cases/sdc_unmatched``,
+       ``tests/cases/sdc_unconstrained``
+   * - ``scripts/scan_shift_check``
+     - every chain shifts as the test access description says, cell by cell; every macro enable low in shift
+     - a netlist with one flop bypassed, and one with a macro enable tied high (``tests/cases/break_scan.py``);
+       descriptions with a chain length, order or polarity wrong (``tests/cases/break_description.py``)
+   * - ``scripts/tap_bist_check``
+     - the TAP's registers and IDCODE as described, BIST through the TAP and through APB within the described
+       cycles, with the described result bits
+     - a description with one IDCODE bit flipped or a BIST limit of 5,000 (``tests/cases/break_description.py``), a
+       macro with a stuck bit (``tests/cases/break_macro.py``)
+   * - ``scripts/reset_x_check``
+     - no control output unknown after the stated reset sequence, from all X
+     - the same sequence without the TAP reset
+   * - ``scripts/idle_x_check`` (``make idle-x-check``)
+     - on the RTL, every bench run passes with the request payload pins at X between requests, with no response
+       output or ``req_ready`` unknown after a full core reset and no unknown S1 payload while valid
+     - ``make idle-x-check IDLE_X_CASE=tests/cases/idle_x_reservation.patch`` (``req_ready`` follows the pins
+       between requests, which the sign-off bench passes), and ``tests/cases/idle_x_key_copy.patch`` (X reaches S1
+       with a replay)
+   * - ``flow/check_shift_exception.tcl``
+     - every endpoint of the shift-mode exceptions is a scan flop or gate enable that ``scan_en`` deselects
+     - the shift constraints with ``scan_en`` cased to 0
+   * - ``scripts/check_final_targets.py``
+     - SLVT share, no signal wire in the M7 bands, the longest chain reported by SCAN_CTRL, the IDCODE pairs (30
+       fixed cells, each bit on one cell, bit nets on M1 to M3) and the version and manufacturer they give
+     - the RTL's chain length left at its placeholder; a bit net with an M4 segment
+       (``tests/cases/break_id_nets.py``)
+   * - ``flow/revision.tcl`` (``make revision``)
+     - the ECO refuses a manufacturer code ending in 0x7F (or in 0 under a bank), and stops on a pair whose bit is
+       on neither cell or joins both
+     - codes 0x7ff, 0x080, 0x07f; ``tests/cases/break_pair.tcl``; a revision with one bit left on its old cell
+       fails sign-off ``equiv`` (fault ``revision_bit_left``)
+   * - ``scripts/check_timing_model.py`` (``make check-timing-model``)
+     - each corner's Liberty view against the flat routed block, port by port, within 5 ps or an explained bound
+     - a slow view with one arc removed (``tests/cases/break_views.py``)
+   * - ``scripts/read_back_sdc.tcl`` (``make check-views-sdc``)
+     - each written SDC stands alone and reads back with the netlist and SPEF without a warning
+     - an SDC that sources a file (``tests/cases/break_views.py``)
+   * - ``flow/eco.tcl`` (``make eco``)
+     - the ECO stops on a missing corner, missing parasitics, a failed extraction or routing violations
+     - ``tests/cases/eco_spef_fault.tcl``, a run with one corner, a run with ``VIEW_EXE=false``
+   * - ``flow/report_paths.tcl`` (``make timing-excerpt``)
+     - every worst path of every mode and corner falls in a class
+     - ``tests/cases/excerpt_unclassed.tcl``
+   * - ``scripts/counter_eco_plan.py``, ``flow/clearing_read_eco.tcl`` (``make revision REVISION=c``)
+     - the plan stops unless one gate from counter_clear and the core reset roots the zeroing tree, every pin on
+       the tree reaches one counter alone, and bit 0's toggle below saturation is one net or one small gate over the
+       nets that cut its fan-in; the ECO stops on a moved start cell, routing or antenna violations, a setup miss or
+       a hold miss left after repair
+     - the first plan, which took counter 5's increment from random simulation, missed a rare term; both
+       equivalence proofs found the one differing register (``u_regfile.g_counter[5]...value[0]``)
+   * - ``make revision-equivalence`` (``tools/tools.mk``, ``scripts/equivalence_netlist.py``)
+     - the patched synthesis equal to the patched RTL, and the revision's final netlist equal to that synthesis
+       register by register
+     - the layout of the first plan (NOT-EQUIVALENT at counter 5's bit 0); sign-off's ``equiv`` rejects a counter
+       left out (fault ``eco_counter_left``)
+   * - ``make counter-unit`` (``tb/ft_counter_tb.sv`` of revision C)
+     - the counter at and below saturation, with clearing reads, ``counter_clear`` and reset
+     - a copy of revision C's counter that restarts at 0 (``UNIT FAIL`` on the first clearing read with an
+       increment)
