@@ -225,3 +225,13 @@ stage. The record of each run is the ``.rst`` file of its name.
      - none at the end of the stage in both grades
      - 0 router, 0 deck markers judged
      - 9,739, 9,630
+   * - r24_revision_c
+     - f954208
+     - revision C of both grades by functional ECO on the closed layouts, four trials, whole sign-off of both with
+       ``--record``
+     - +57.8 (1.125 GHz), +16.6 (1.25 GHz)
+     - 0
+     - +15.0, +15.0
+     - not run again (only changed nets routed)
+     - 0 router, 0 deck markers judged
+     - 9,638, 9,746

@@ -41,6 +41,27 @@ montbard_ft-revb,setup_slack_ns,0.064117
 montbard_ft-revb,synth_cells,47970
 montbard_ft-revb,timed_endpoints,107255
 montbard_ft-revb,wire_length_um,848622
+montbard_ft-revc,bench_bist_cycles,5410
+montbard_ft-revc,bench_chain_step_cycles,2
+montbard_ft-revc,bench_cycles,5543
+montbard_ft-revc,bench_hit_latency_cycles,7
+montbard_ft-revc,bench_lookup_rate_permille,1000
+montbard_ft-revc,bench_throughput_permille,941
+montbard_ft-revc,bench_workload_end_ns,4122
+montbard_ft-revc,bench_workload_start_ns,495
+montbard_ft-revc,cell_area_um2,9637.77
+montbard_ft-revc,core_area_um2,40864.8
+montbard_ft-revc,die_area_um2,42578.3
+montbard_ft-revc,excepted_endpoints,8040
+montbard_ft-revc,exceptions,21
+montbard_ft-revc,hold_slack_ns,0.015028
+montbard_ft-revc,max_delays_ns,0.889
+montbard_ft-revc,period_ns,0.889
+montbard_ft-revc,power_mw,53.2369
+montbard_ft-revc,setup_slack_ns,0.05776
+montbard_ft-revc,synth_cells,48099
+montbard_ft-revc,timed_endpoints,107255
+montbard_ft-revc,wire_length_um,849460
 montbard_ft_1250mhz,bench_bist_cycles,5418
 montbard_ft_1250mhz,bench_chain_step_cycles,2
 montbard_ft_1250mhz,bench_cycles,5595
@@ -62,3 +83,24 @@ montbard_ft_1250mhz,setup_slack_ns,0.027198
 montbard_ft_1250mhz,synth_cells,47957
 montbard_ft_1250mhz,timed_endpoints,107255
 montbard_ft_1250mhz,wire_length_um,871799
+montbard_ft_1250mhz-revc,bench_bist_cycles,5418
+montbard_ft_1250mhz-revc,bench_chain_step_cycles,2
+montbard_ft_1250mhz-revc,bench_cycles,5595
+montbard_ft_1250mhz-revc,bench_hit_latency_cycles,7
+montbard_ft_1250mhz-revc,bench_lookup_rate_permille,1000
+montbard_ft_1250mhz-revc,bench_throughput_permille,941
+montbard_ft_1250mhz-revc,bench_workload_end_ns,3726
+montbard_ft_1250mhz-revc,bench_workload_start_ns,462
+montbard_ft_1250mhz-revc,cell_area_um2,9746.37
+montbard_ft_1250mhz-revc,core_area_um2,40864.8
+montbard_ft_1250mhz-revc,die_area_um2,42578.3
+montbard_ft_1250mhz-revc,excepted_endpoints,8040
+montbard_ft_1250mhz-revc,exceptions,21
+montbard_ft_1250mhz-revc,hold_slack_ns,0.01504
+montbard_ft_1250mhz-revc,max_delays_ns,0.8
+montbard_ft_1250mhz-revc,period_ns,0.8
+montbard_ft_1250mhz-revc,power_mw,59.3818
+montbard_ft_1250mhz-revc,setup_slack_ns,0.016633
+montbard_ft_1250mhz-revc,synth_cells,48134
+montbard_ft_1250mhz-revc,timed_endpoints,107255
+montbard_ft_1250mhz-revc,wire_length_um,872469
