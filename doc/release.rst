@@ -1,10 +1,9 @@
 Release notes
 =============
 
-Release 1.5 is commit RELEASE_COMMIT. It holds five designs of montbard_ft: revision A of each grade, built from the
-RTL, revision B of the 1.125 GHz grade, and revision C of each grade, which adds clearing reads of the counters by a
-functional ECO. All are built by ``make`` from that checkout and signed off by ``make signoff`` (runs record
-Revision C).
+Release 1.5 holds five designs of montbard_ft: revision A of each grade, built from the RTL, revision B of the
+1.125 GHz grade, and revision C of each grade, which adds clearing reads of the counters by a functional ECO. All
+are built by ``make`` from one checkout and signed off by ``make signoff`` (runs record Revision C).
 
 .. list-table:: Designs
    :header-rows: 1
