@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Release 1.5 holds five designs of montbard_ft: revision A of each grade, built from the RTL, revision B of the
+Release 1.5 is commit ad35191. It holds five designs of montbard_ft: revision A of each grade, built from the RTL, revision B of the
 1.125 GHz grade, and revision C of each grade, which adds clearing reads of the counters by a functional ECO. All
 are built by ``make`` from one checkout and signed off by ``make signoff`` (runs record Revision C).
 
@@ -45,6 +45,45 @@ are built by ``make`` from one checkout and signed off by ``make signoff`` (runs
      - the same functional ECO on the grade's revision A final database, then the IDCODE script
      - ``signoff/montbard_ft_1250mhz_revc.toml`` (``montbard_ft_1250mhz-revc``)
      - ``9858f49e0d67``
+
+Release sign-off
+----------------
+
+``make signoff`` in a clean clone of commit ad35191, with the lock beside it, took 132 minutes. It built all five
+designs, with the same final DEFs as the recorded builds, and ran the whole sign-off of each with ``--release`` and
+the project's final checks on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - faults
+     - record
+   * - ``montbard_ft``
+     - SIGNOFF PASS, 31 checks
+     - 22 of 22
+     - 23 of 23 within 2%
+   * - ``montbard_ft-revb``
+     - SIGNOFF PASS, 32 checks
+     - 1 of 1
+     - held
+   * - ``montbard_ft-revc``
+     - SIGNOFF PASS, 32 checks
+     - 2 of 2
+     - held
+   * - ``montbard_ft_1250mhz``
+     - SIGNOFF PASS, 31 checks
+     - 18 of 18
+     - held
+   * - ``montbard_ft_1250mhz-revc``
+     - SIGNOFF FAIL: 31 checks passed, ``equiv`` failed on its pending item (two window registers undecided, a
+       tool limit; the project's proof stands in), which a release run does not allow open
+     - 2 of 2
+     - held
+
+The project's final checks (shift exception, scan, TAP and BIST, reset, floorplan or final targets, views' SDC,
+timing models and, for revision A of both grades, the idle-pin check) passed on all five.
 
 Views
 -----

@@ -67,16 +67,24 @@ Closed:
 - **The four-state check of the idle request pins** (`make idle-x-check`, review row V3), with two faults planted
   by sign-off, one of which the two-state bench misses.
 - **The reference model** models the counters, `counter_clear`, resets and the clearing reads, with its own tests.
-- **CI** (`.ci/run`, which calls `make ci`) runs the quick sign-off groups of revisions A and C, the counter's
-  unit bench, the flow through placement with its checks, the early sign-off, the equivalence proof, the idle-pin
-  check and the 1.25 GHz grade's lock, design and placement checks. The views, the final checks and the revisions'
-  layouts moved to `make signoff`, which runs them on every design.
+- **Release 1.5** is commit ad35191: `make signoff` in a clean clone, with the lock beside it, built all five designs
+  (the same final DEFs as the recorded builds) and ended SIGNOFF PASS for `montbard_ft` (31 checks, 22 of 22 faults,
+  record 23 of 23), `montbard_ft-revb` (32 checks), `montbard_ft-revc` (32 checks, 2 of 2 faults, record held) and
+  `montbard_ft_1250mhz` (31 checks), with the project's final checks passed on all five, in 132 minutes.
+  `montbard_ft_1250mhz-revc` passed 31 checks, its faults and its record, and failed only `equiv`, the tool limit
+  below, which a release run does not allow open. Later commits change documents only.
+- **CI** (`.ci/run`, which calls `make ci`) passed 16 of 16 steps on a clean clone of ad35191 with an empty HOME in
+  13 minutes, run beside the release sign-off at a lower priority. It runs the quick sign-off groups of revisions A
+  and C, the counter's unit bench, the flow through placement with its checks, the early sign-off, the equivalence
+  proof, the idle-pin check and the 1.25 GHz grade's lock, design and placement checks. The views, the final checks
+  and the revisions' layouts moved to `make signoff`, which runs them on every design.
 
 Open and known limits:
 
 - Sign-off's `equiv` of the 1.25 GHz grade's revision C leaves two window registers that the ECO does not touch
   undecided at its solver's limit. It stands in `signoff/pending` as a tool limit, and the project's two-step proof
-  (`make GRADE=1250 revision-equivalence REVISION=c`) stands in for it, so that configuration ends SIGNOFF OPEN.
+  (`make GRADE=1250 revision-equivalence REVISION=c`) stands in for it. That configuration ends SIGNOFF OPEN, and
+  FAIL in a release run.
 - Sign-off's mutant draw puts no mutant on revision C's changed lines; a second draw does, and catches both, but
   scores 25 of 30 on every RTL (review row M6). Mutant 27 still ends at the time limit on the released RTL (M4).
 - A metal-only revision of the 1.25 GHz grade does not yet keep to M1 to M3 (Integration notes, Revisions).
