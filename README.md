@@ -21,9 +21,9 @@ and LEF of release 1.0 (Integration notes, sections Grades, Revisions and Counte
 Figures of revisions A and B of the 1.125 GHz grade and of revision A of the 1.25 GHz grade come from the whole
 sign-off of each with `--record` on commit 72584f7; their layouts are unchanged since (the same final DEFs, see the
 Release notes). Figures of both revisions C come from their whole sign-off with `--record` on commit f954208
-(`runs/r24_revision_c.rst`). Bench, coverage and mutant figures of the three designs of release 1.4 come from
-sign-off's bench, coverage and mutants groups run on this release's testbench. Slack and power through the SRAM
-macros rest on their typical-only model and are estimates.
+(`runs/r24_revision_c.rst`). Bench, coverage and mutant figures of all five come from the release sign-off of
+ad35191, which held every recorded figure within 2%. Slack and power through the SRAM macros rest on their
+typical-only model and are estimates.
 
 | target | specification | 1.125 GHz (revisions A, B / C) | 1.25 GHz (revisions A / C) | source |
 |---|---|---|---|---|
