@@ -58,10 +58,14 @@ $(REVISION_DESIGN): $(REVISION_SOURCE)/design.json scripts/grade_files.py
 endif
 
 # SYNTHESIS OF THE PATCHED RTL
-# The equivalence checks compare the revision's netlist with this one.
+# The equivalence checks compare the revision's netlist with this one. Its operators are built as in the grade's
+# own synthesis, from which the routed netlist comes.
 REVISION_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REVISION_SOURCE)/design.json"))["files"]))' 2>/dev/null)
 
-revision-synth: $(REVISION_SOURCE)/design.json
+revision-synth: $(REVISION_SOURCE)/design.json $(NETLIST)
+	mkdir -p $(REVISION_BUILD)
+	cmp -s $(BUILD)/synth/synth_choices.txt $(REVISION_BUILD)/base_choices.txt \
+		|| cp $(BUILD)/synth/synth_choices.txt $(REVISION_BUILD)/base_choices.txt
 	$(MAKE) --no-print-directory synth BUILD=$(REVISION_BUILD) RTL_FILES='$(REVISION_RTL)'
 
 # ECO

@@ -43,11 +43,19 @@ set_dont_touch [get_cells -hierarchical *u_cell]
 set_dont_touch [get_cells -hierarchical {*u_high *u_low}]
 
 # The inner stages guide the equivalence checker and leave the netlist as it is.
-synthesize -effort medium -stages $stages
+# A revision's synthesis builds its operators as its base's run did (SYNTH_LIKE names that run's choices), so
+# that the logic the patch leaves alone keeps the structure of the routed netlist. Without it, the adder tree of
+# the window's live count came out in another shape at 800 ps, and the final netlist's comparison with it stalled.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort medium -stages $stages {*}$like
 
 # REPORTS
 file mkdir $reports
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_design_area > $reports/synth_area.txt
+report_choices > $reports/synth_choices.txt
 write_netlist $netlist

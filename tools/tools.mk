@@ -57,8 +57,11 @@ export SDC_DIR
 CONSTRAINTS = $(SDC_DIR)/flow.sdc constraints/montbard_ft.sdc
 LAYOUT_SCRIPTS = flow/config.mk flow/set_rc.tcl
 
+# A revision's build folder holds the choices of its base's synthesis (tools/revision.mk).
+SYNTH_LIKE ?= $(wildcard $(BUILD)/base_choices.txt)
+
 $(STAMPS)/synth.sha: FORCE
-	$(call update_stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(SYNTH_EXE) --version)
+	$(call update_stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SYNTH_LIKE),$(SYNTH_EXE) --version)
 
 $(STAMPS)/floorplan-plan.sha: $(NETLIST) FORCE
 	$(call update_stamp,$(NETLIST) flow/floorplan.py flow/outline.tcl,echo '$(PLATFORM_DIR)')
@@ -76,7 +79,7 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 $(NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(dir $@)
 	rm -rf $(STAGES_DIR)
-	THREADS=$(THREADS) $(SYNTH_EXE) --run-record $(BUILD)/synth/run.txt tools/synth.tcl $@ $(BUILD)/synth $(STAGES_DIR) \
+	SYNTH_LIKE=$(abspath $(SYNTH_LIKE)) THREADS=$(THREADS) $(SYNTH_EXE) --run-record $(BUILD)/synth/run.txt tools/synth.tcl $@ $(BUILD)/synth $(STAGES_DIR) \
 		$(SDC_DIR)/flow.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
