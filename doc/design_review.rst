@@ -735,3 +735,13 @@ Found in closure and hand-off
      - medium
      - Each stage's call names the results it starts from as old files, and finishing cleans its own results first.
      - runs record ECO parasitics (touched scripts, removed ECO report)
+   * - L13
+     - The 1.25 GHz grade's patched synthesis for revision C built the window's live-count adder tree anew, since the
+       patch moved the design's estimated timing. Only 2 and 4 of the 17 and 19 full adders in front of
+       ``used[1]`` and ``used[2]`` added the same live bits as the layout's tree, and sign-off's ``equiv`` left both
+       registers undecided at its conflict limit.
+     - low
+     - The base synthesis writes its operator choices, and a revision's synthesis builds its operators from them. All
+       adders of both cones now group as in the layout, base netlists are unchanged, and sign-off decides every
+       register of both grades' revision C.
+     - runs record Revision synthesis and sign-off equivalence; sign-off ``equiv`` and fault ``eco_counter_left``

@@ -235,3 +235,13 @@ stage. The record of each run is the ``.rst`` file of its name.
      - not run again (only changed nets routed)
      - 0 router, 0 deck markers judged
      - 9,638, 9,746
+   * - r26_revision_synthesis
+     - e2ebccb
+     - patched syntheses of both revisions C built from the base's operator choices; sign-off ``equiv`` and faults
+       of both
+     - not run again (layouts unchanged)
+     - 0
+     - not run again
+     - not run again
+     - not run again
+     - unchanged

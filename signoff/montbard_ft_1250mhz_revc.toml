@@ -63,14 +63,12 @@ figure = "nets_rerouted"
 max = 101
 
 # FAULTS
-# The ECO run again with the lookup counter left as it was. Sign-off's equiv leaves two registers of this grade
-# undecided in the clean copy (signoff/pending), so the fault is judged by the project's proof that stands in.
+# The ECO run again with the lookup counter left as it was. Its netlist then differs from the patched RTL's.
 [[fault]]
 name = "eco_counter_left"
 build = "make GRADE=1250 revision-layout REVISION=c BUILD=$build REVISION_BASE=$base REVISION_BUILD=$revision REVISION_ECO_SCRIPT=tests/cases/eco_counter_left.tcl -o $base/results/asap7/montbard_ft/base/6_final.gds"
-command = "make GRADE=1250 revision-equivalence REVISION=c BUILD=$build REVISION_BASE=$base REVISION_BUILD=$revision -o $base/results/asap7/montbard_ft/base/6_final.gds -o $revision/results/asap7/montbard_ft/base/6_final.gds"
-says = "netlist equivalence exit status 1"
-needs = ["$base/results/asap7/montbard_ft/base/6_final.odb", "$base/results/asap7/montbard_ft/base/6_final.v", "$base/results/asap7/montbard_ft/base/6_final.def", "$build/results/asap7/montbard_ft/base/6_final.sdc", "$build/reports/asap7/montbard_ft/base/scan_chains.txt", "$revision/results/asap7/montbard_ft/base/6_final.v", "$revision/synth/montbard_ft.v"]
+fails = "equiv"
+needs = ["$base/results/asap7/montbard_ft/base/6_final.odb", "$base/results/asap7/montbard_ft/base/6_final.v", "$base/results/asap7/montbard_ft/base/6_final.def", "$build/results/asap7/montbard_ft/base/6_final.sdc", "$build/reports/asap7/montbard_ft/base/scan_chains.txt"]
 
 # One start cell of the final layout moved by a site
 [[fault]]
