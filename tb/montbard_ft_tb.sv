@@ -1802,6 +1802,7 @@ module montbard_ft_tb;
       fail("the chain bank did not fill");
     end
     check_chain_free("chain bank full");
+    aged_chain_entry_case(classes[0], classes[1]);
 
     // table full with and without a chain, then a learn that still finds room
     send(sibling_key(classes[3], 1'b1), 1'b1, id);
@@ -1863,6 +1864,66 @@ module montbard_ft_tb;
     check_chain_free("chain final");
     $display("note: %0d learns, %0d spills, %0d full, %0d walker responses", model_learns, model_spills, model_fulls,
              walker_responses);
+  endtask
+
+  // Software ages out an entry in the middle of the long chain with the chain bank full. With its valid bit
+  // cleared it stays linked, so the walker must pass over it. Once the row before it is rewritten and the entry
+  // freed, the next spill must take it and the one after that finds the bank full.
+  task automatic aged_chain_entry_case(input key_t chain_base, input key_t spill_base);
+    logic [7:0] entries [$];
+    logic [127:0] row;
+    logic [127:0] aged;
+    key_t aged_key;
+    key_t next_key;
+    int position;
+    int ids [$];
+    int id;
+    row = model_row[0][bucket_of(chain_base, 0)];
+    while (row[105] && entries.size() < 256) begin
+      entries.push_back(row[113:106]);
+      row = model_row[8][row[113:106]];
+    end
+    position = entries.size() / 2;
+    aged = model_row[8][entries[position]];
+    aged_key = aged[103:0];
+    next_key = model_row[8][entries[position + 1]][103:0];
+
+    // entry invalid but still linked
+    wait_quiet("aged chain entry");
+    aged[104] = 1'b0;
+    indirect_write(8, entries[position], aged);
+    check_chain_free("chain entry invalidated in place");
+    send(aged_key, 1'b0, id);
+    ids.push_back(id);
+    send(next_key, 1'b0, id);
+    ids.push_back(id);
+    wait_drain(20000);
+    expect_outcome(ids[0], 1'b0, 1'b0, 1'b0, "lookup of a chain entry whose valid bit is 0");
+    expect_outcome(ids[1], 1'b1, 1'b0, 1'b0, "lookup of the entry behind one whose valid bit is 0");
+
+    // entry unlinked and freed
+    wait_quiet("aged chain entry unlinked");
+    row = model_row[8][entries[position - 1]];
+    row[113:105] = aged[113:105];
+    indirect_write(8, entries[position - 1], row);
+    indirect_write(8, entries[position], '0);
+    check_chain_free("chain entry unlinked and freed");
+    ids = {};
+    for (int i = 0; i < 2; i++) begin
+      send(sibling_key(spill_base, 1'b1), 1'b1, id);
+      ids.push_back(id);
+      wait_drain(20000);
+    end
+    expect_outcome(ids[0], 1'b0, 1'b1, 1'b0, "spill with one chain entry freed by software");
+    if (index_of(ids[0]) !== {4'b1000, entries[position]}) begin
+      fail($sformatf("spill took %h, expected the freed entry %h", index_of(ids[0]), {4'b1000, entries[position]}));
+    end
+    expect_outcome(ids[1], 1'b0, 1'b0, 1'b1, "spill after the freed entry was taken again");
+    wait_quiet("aged chain entry end");
+    check_chain_free("aged chain entry end");
+    send(next_key, 1'b0, id);
+    wait_drain(20000);
+    expect_outcome(id, 1'b1, 1'b0, 1'b0, "lookup through the unlinked chain");
   endtask
 
   // TEST: WINDOW
@@ -1996,6 +2057,10 @@ module montbard_ft_tb;
       check_row(0, bucket, "merged row, spill first");
     end
 
+    deleted_way_case();
+    spill_behind_walks_case();
+    learn_burst_case();
+
     // window full: walks of a long chain back to back
     base = fresh_base();
     fill_buckets(base, members);
@@ -2049,6 +2114,95 @@ module montbard_ft_tb;
     end
     check_counters("window");
     check_chain_free("window");
+  endtask
+
+  // Software deletes the key that the last placement wrote, and the next learn of the same buckets must find that
+  // way free again. Each of the eight ways in turn is the only free one.
+  task automatic deleted_way_case();
+    key_t members [$];
+    key_t base;
+    key_t key;
+    logic [11:0] index;
+    logic [127:0] empty_row;
+    bit in_main;
+    int macro;
+    int row;
+    int id;
+    for (int way = 0; way < 8; way++) begin
+      base = fresh_base();
+      fill_buckets(base, members);
+      foreach (members[i]) begin
+        if (model_find(members[i], index, in_main) && in_main && 2 * int'(index[10:9]) + int'(index[0]) == way) begin
+          key = members[i];
+          row = index[8:1];
+        end
+      end
+      for (int round = 0; round < 2; round++) begin
+        wait_quiet("deleted way");
+        empty_row = '0;
+        if (way == 0) begin
+          empty_row[113:105] = model_row[0][row][113:105];
+        end
+        indirect_write(way, row, empty_row);
+        key = sibling_key(base, 1'b1);
+        send(key, 1'b1, id);
+        wait_drain(2000);
+        expect_outcome(id, 1'b0, 1'b1, 1'b0, $sformatf("learn into way %0d after its key was deleted", way));
+        macro = 2 * int'(index_of(id)[10:9]) + int'(index_of(id)[0]);
+        if (index_of(id)[11] || macro != way || int'(index_of(id)[8:1]) != row) begin
+          fail($sformatf("learn after a delete from way %0d row %0d placed at %h", way, row, index_of(id)));
+        end
+      end
+    end
+  endtask
+
+  // The first spill of a bucket is allocated behind n waiting walks, so that it takes window entry n, and a lookup
+  // of the same bucket follows three cycles later, before the new head is written, and must walk. The window must
+  // then empty.
+  task automatic spill_behind_walks_case();
+    key_t walk_base;
+    key_t spill_base;
+    key_t members [$];
+    key_t chain [$];
+    int ids [$];
+    int id;
+    walk_base = fresh_base();
+    fill_buckets(walk_base, members);
+    grow_chain(walk_base, 40, chain);
+    for (int n = 0; n < WINDOW_DEPTH - 1; n++) begin
+      spill_base = fresh_base();
+      fill_buckets(spill_base, members);
+      wait_quiet("spill behind walks");
+      for (int i = 0; i < n; i++) begin
+        send_quiet(sibling_key(walk_base, 1'b1), 1'b0);
+      end
+      ids = {};
+      send(sibling_key(spill_base, 1'b1), 1'b1, id);
+      ids.push_back(id);
+      idle(2);
+      send(sibling_key(spill_base, 1'b1), 1'b0, id);
+      ids.push_back(id);
+      wait_drain(100000);
+      expect_outcome(ids[0], 1'b0, 1'b1, 1'b0, $sformatf("first spill of a bucket behind %0d walks", n));
+      expect_outcome(ids[1], 1'b0, 1'b0, 1'b0, $sformatf("lookup of the spilled bucket behind %0d walks", n));
+      wait_quiet("spill behind walks");
+      check_idle($sformatf("spill behind %0d walks", n));
+    end
+  endtask
+
+  // Learns of new keys back to back, so that placements queue for their write slots, then a lookup of each.
+  task automatic learn_burst_case();
+    key_t learned [$];
+    key_t key;
+    wait_quiet("learn burst");
+    for (int i = 0; i < 200; i++) begin
+      key = fresh_key_no_chain();
+      learned.push_back(key);
+      send_quiet(key, 1'b1);
+    end
+    lookup_all(learned);
+    wait_quiet("learn burst");
+    check_idle("learn burst");
   endtask
 
   // TEST: WALKER
@@ -2108,6 +2262,26 @@ module montbard_ft_tb;
       end
       for (int i = 1; i < 4; i++) begin
         expect_outcome(ids[i], 1'b1, 1'b0, 1'b0, "request queued behind a learn placed in the main table");
+      end
+    end
+
+    // a lookup queued behind a learn of its key and behind other walks, with the learn placed in the main table
+    for (int others = 0; others <= 12; others++) begin
+      send_quiet(sibling_key(base, 1'b1), 1'b0);
+      key = sibling_with_room(base);
+      ids = {};
+      send(key, 1'b1, id);
+      ids.push_back(id);
+      for (int i = 0; i < others; i++) begin
+        send_quiet(sibling_key(base, 1'b1), 1'b0);
+      end
+      send(key, 1'b0, id);
+      ids.push_back(id);
+      wait_drain(20000);
+      expect_outcome(ids[0], 1'b0, 1'b1, 1'b0, "learn that walks ahead of other walks");
+      expect_outcome(ids[1], 1'b1, 1'b0, 1'b0, $sformatf("lookup queued %0d walks behind a learn of its key", others));
+      if (index_of(ids[1]) !== index_of(ids[0])) begin
+        fail("queued lookup hits at another index than the learn");
       end
     end
 
@@ -2260,6 +2434,14 @@ module montbard_ft_tb;
       write_ok(ADDR_ENTRY_DATA + 12'(4 * i), value);
       expect_read(ADDR_ENTRY_DATA + 12'(4 * i), value, 32'hffff_ffff, "ENTRY_DATA value");
     end
+    for (int i = 3; i >= 0; i--) begin
+      data[32 * i +: 32] = $urandom();
+      write_ok(ADDR_ENTRY_DATA + 12'(4 * i), data[32 * i +: 32]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      expect_read(ADDR_ENTRY_DATA + 12'(4 * i), data[32 * i +: 32], 32'hffff_ffff,
+                  "ENTRY_DATA written from word 3 down");
+    end
     write_ok(ADDR_BIST_CTRL, 32'h0);
     expect_read(ADDR_BIST_STATUS, 32'h0, 32'hffff_ffff, "BIST_STATUS after a write of 0 to BIST_CTRL");
 
@@ -2322,6 +2504,7 @@ module montbard_ft_tb;
     prepare_kernels();
     table_clear();
     check_chain_free("after clear");
+    clear_every_row_case();
 
     // indirect access of every macro
     for (int macro = 0; macro < 9; macro++) begin
@@ -2487,6 +2670,20 @@ module montbard_ft_tb;
     idle_s0_case();
     slow_core_case();
     access_in_core_reset_case();
+  endtask
+
+  // A clear must reach all 256 rows. One macro in turn gets a row at each end of the halves, quarters and so on
+  // down to the last two rows, so that a row counter with any bit wrong leaves one of them behind.
+  task automatic clear_every_row_case();
+    int rows [9] = '{0, 128, 192, 224, 240, 248, 252, 254, 255};
+    foreach (rows[i]) begin
+      indirect_write(i, rows[i], {14'b0, 8'(rows[i]), 1'b1, 1'b1, random_key()});
+    end
+    table_clear();
+    foreach (rows[i]) begin
+      check_row(i, rows[i], "row after a clear");
+    end
+    check_chain_free("after a clear of written rows");
   endtask
 
   // Random seeds, then their complements, so that every seed bit takes part once with the value 1. Learns spread
