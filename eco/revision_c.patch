@@ -439,7 +439,7 @@ index 0000000..a43f823
 +
 +endmodule
 diff --git a/tb/montbard_ft_tb.sv b/tb/montbard_ft_tb.sv
-index 4c04f73..e9da048 100644
+index 8ef8cb3..f4558b7 100644
 --- a/tb/montbard_ft_tb.sv
 +++ b/tb/montbard_ft_tb.sv
 @@ -43,7 +43,7 @@ module montbard_ft_tb;
@@ -531,7 +531,7 @@ index 4c04f73..e9da048 100644
      end
    endtask
  
-@@ -2377,7 +2392,8 @@ module montbard_ft_tb;
+@@ -2560,7 +2575,8 @@ module montbard_ft_tb;
      wait_quiet("counters");
      check_idle("after traffic, enable 1");
      check_counters("counters");
@@ -541,7 +541,7 @@ index 4c04f73..e9da048 100644
      write_ok(ADDR_CTRL, 32'h9);
      model_clear_counters();
      expect_read(ADDR_CTRL, 32'h1, 32'hffff_ffff, "CTRL after counter_clear");
-@@ -2584,32 +2600,100 @@ module montbard_ft_tb;
+@@ -2781,32 +2797,100 @@ module montbard_ft_tb;
      end
    endtask
  
@@ -653,7 +653,7 @@ index 4c04f73..e9da048 100644
    endtask
  
    // In a stream with one request in flight, each new request is in S0 alone for one cycle, while S1 to S6 are
-@@ -3958,6 +4042,9 @@ module montbard_ft_tb;
+@@ -4155,6 +4239,9 @@ module montbard_ft_tb;
        end
      end
  
@@ -663,7 +663,7 @@ index 4c04f73..e9da048 100644
      // traffic still correct at the end
      set_ctrl(1'b1, 1'b0);
      background_keys = {};
-@@ -3972,6 +4059,125 @@ module montbard_ft_tb;
+@@ -4169,6 +4256,125 @@ module montbard_ft_tb;
      check_chain_free("resets end");
    endtask
  
@@ -789,7 +789,7 @@ index 4c04f73..e9da048 100644
    // TEST: RANDOM
    task automatic test_random();
      key_t classes [$];
-@@ -4020,10 +4226,193 @@ module montbard_ft_tb;
+@@ -4217,10 +4423,193 @@ module montbard_ft_tb;
      wait_quiet("random end");
      check_counters("random end");
      check_chain_free("random end");
