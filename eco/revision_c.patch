@@ -439,7 +439,7 @@ index 0000000..a43f823
 +
 +endmodule
 diff --git a/tb/montbard_ft_tb.sv b/tb/montbard_ft_tb.sv
-index 8ef8cb3..f4558b7 100644
+index 32c39a5..4f3ccb4 100644
 --- a/tb/montbard_ft_tb.sv
 +++ b/tb/montbard_ft_tb.sv
 @@ -43,7 +43,7 @@ module montbard_ft_tb;

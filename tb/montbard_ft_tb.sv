@@ -2672,8 +2672,8 @@ module montbard_ft_tb;
     access_in_core_reset_case();
   endtask
 
-  // A clear must reach all 256 rows. One macro in turn gets a row at each end of the halves, quarters and so on
-  // down to the last two rows, so that a row counter with any bit wrong leaves one of them behind.
+  // A clear must reach all 256 rows. One macro in turn gets row 0 and the first row of each upper half, quarter and
+  // so on down to the last two rows, where a row counter that stops early or skips a bit would leave one behind.
   task automatic clear_every_row_case();
     int rows [9] = '{0, 128, 192, 224, 240, 248, 252, 254, 255};
     foreach (rows[i]) begin
