@@ -435,7 +435,8 @@ ports on the 800 ps layouts of both with the layout tool's timer, which read the
        still equivalent and no test can catch it.
      - low
      - None in the design. Listed as survivor M4. A longer proof was not run: 15 minutes of a separate property
-       check (ABC's pdr) on the same problem ended with neither a proof nor a counterexample.
+       check (ABC's pdr) on the same problem ended with neither a proof nor a counterexample. M4 gives a later
+       attempt.
      - sign-off mutants
    * - V8
      - The committed timing models are release 1.3's. ``req_valid`` now ends at flop D pins only, so its arcs
@@ -611,7 +612,13 @@ Found by the models and the testbench
      - low
      - None: no output can change, so no test can catch it. The mutant check proves it equivalent on revision C's
        RTL in both grades; on the released RTL its proof still ends at the check's time limit, so it counts as a
-       survivor there (V7).
+       survivor there (V7). A longer proof on the released RTL was tried on the check's own netlists of the mutant
+       and the design: register correspondence with 5,000 conflicts a step merged only 1,749 of 25,396 registers,
+       and ABC's pdr then ran for 2,200 s of CPU and stopped at frame 249 with neither a proof nor a
+       counterexample (runs record Mutant draws). The location reaches the head correction and the
+       chain write, which agree only under the invariant above (the two locations differ only while entry 21
+       waits without ``found``) together with the contents of the chain write queue, so we expect a proof to need
+       that invariant stated. It is not written yet.
      - sign-off mutant check (survivor on the released RTL, proved on revision C's)
    * - M5
      - Mutant survivor of the 1.25 GHz grade in release 1.4: ``~s0_valid`` stuck at 1 in ``pipe_idle``
@@ -625,16 +632,118 @@ Found by the models and the testbench
        800 ps, with seeds 1, 2, 3 and 7, and the 1.25 GHz grade scores 27 of 30.
      - bench ``apb``; sign-off mutant check of both grades
    * - M6
-     - A second draw of mutants (``--seed 2``, not the draw that sign-off judges) scores 25 of 30 on the released
-       and on revision C's RTL, one below the bar, and 17 of 20 in control. Two of its survivors (a walker response
-       held back behind a full-rate stream, and the core's SCAN_CTRL copies across resets) were answered by tests
-       in the ``walker`` and ``tap`` runs. Survivors 0, 25 and 101 (window entries' ``chain_done``, ``superseded``
-       and ``spill_q``), 5 (a slot queue pointer bit), 11 (like M1), 29 (the REPLAY compare), 94 (the reset of one
-       entry's state) and 97 (``func_ce``) remain.
+     - A second draw of mutants (``--seed 2``, not the draw that sign-off judges) scored 25 of 30 on the released
+       and on revision C's RTL, one below the bar, and 17 of 20 in control. Two earlier survivors (a walker response
+       held back behind a full-rate stream, and the core's SCAN_CTRL copies across resets) were answered by tests in
+       the ``walker`` and ``tap`` runs. Eight remained: 0, 25 and 101 (window entry 18's ``chain_done`` compare
+       inverted, entry 19's ``superseded`` stuck at 1, entry 23's ``spill_q`` stuck at 0), 5 (bit 3 of the main
+       write queue's write pointer stuck at 0 in its compare with position 23), 11 (as M1, the key register of
+       channel 0), 29 (the REPLAY compare in one entry's ``waiting``), 93 on the released RTL and 94 on revision
+       C's (the inverted reset gating the walker's take of entry 12) and 97 (``func_ce`` of one main macro stuck
+       at 1).
      - low
-     - Listed as a weakness of the testbench. 25 and 101 look catchable with back-to-back spills of one bucket at
-       high window slots, which is not written yet.
-     - the second draw only, run outside sign-off
+     - Mutants 0, 25 and 101 are caught by a test of the ``window`` run. The first spill of a bucket is allocated
+       behind 0 to 24 waiting walks, so that it takes each window entry in turn. A lookup of its bucket follows three
+       cycles later, before the new head is written, and must walk, and the window must then empty. Mutant 5 is
+       proved equivalent, since the pointer never passes 24 and the compare still matches position 23 alone. The
+       other four are argued equivalent but not proved. Mutant 11 reloads the key that the S2 register holds, which
+       changes only with a valid request. Mutant 29 leaves a replaying entry out of ``waiting``, but a request of
+       its key still walks, because while any entry of a key waits, its bucket has a valid corrected head. Mutant
+       93 keeps entry 12 in WAIT while it is walked, which only lets a placement of its key mark it, and no such
+       placement can be made while the walker holds that key. Mutant 97 reads one macro at the S1 address in idle
+       cycles, and the read register loads only after an issued read. The draw now scores 27 of 30 and 18 of 20
+       on both RTLs (table below).
+     - ``+test=window``; ``sby -f tests/cases/slot_queue_mutant.sby -d DIR`` (ABC's pdr, 4 s); the second draw,
+       run outside sign-off
+   * - M7
+     - A third draw (``--seed 3``) scored 24 of 30 on both RTLs, and 16 of 20 in control on the released RTL and 17
+       of 20 on revision C's. Survivors: 4 (as M1, the read register of ``u_table1_way1``), 5 (bit 108 of the free
+       bitmap written on the wrong condition by a chain-bank write), 25 (the WALK compare in entry 11's
+       ``waiting``), 27 (entry 9's own-entry compare made against slot 1), 28 (entry 22's placed flag read from a
+       state past the last entry), 30 (way 3 of ``last_fills`` held on), 94 (the first stage of the core's request
+       synchronizer left out of the core reset), 95 (bit 1 of the clear's row counter inverted), 96 (the walker's
+       ``entry_valid`` stuck at 1) and, on the released RTL only, 104 (every ENTRY_DATA write also written into
+       ENTRY_DATA3).
+     - low
+     - Six are caught by new tests. The ``chain`` run ages out an entry of a long chain with the chain bank full.
+       With only its valid bit cleared, the walker must pass over it (96). Once it is unlinked and freed, one spill
+       takes it and the next finds the bank full (5). The ``walker`` run queues a lookup 0 to 12 walks behind a
+       learn of its key that is placed in the main table (27). The ``window`` run deletes the key of the last
+       placement by an indirect write and learns into its buckets again, for each way (30), and the spill test of
+       M6 catches 28. The ``apb`` run writes ENTRY_DATA from word 3 down and reads all four back (104), and checks
+       a clear at rows 0, 128, 192, 224, 240, 248, 252, 254 and 255. The other four are argued equivalent but not
+       proved. Mutant 4 reloads the macro output in every cycle, and the register is read only in the cycle after
+       an issued read. Mutant 25 is mutant 29 of M6 for a walking entry. Mutant 95 clears the 256 rows in another
+       order over the same 256 cycles, since the counter runs through each group of four rows in turn. Mutant 94
+       differs only if the APB request is high at the last edge of a core reset. The APB side drops it within 3
+       ``apb_pclk`` cycles of seeing the reset, and a reset lasts at least 32 ``clk`` and 6 ``apb_pclk`` cycles.
+       The draw now scores 28 of 30 and 18 of 20 on both RTLs.
+     - ``+test=chain``, ``+test=walker``, ``+test=window``, ``+test=apb``; the third draw, run outside sign-off
+
+Mutant draws
+~~~~~~~~~~~~
+
+Sign-off judges the default draw. The second and third draws were run with ``--seed 2`` and ``--seed 3`` on the
+same RTL, before the tests of M6 and M7 (commit dc96f26) and after them (commit e40ec2b). Scores are caught of 30
+over all modules, then caught of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 16 34
+
+   * - draw
+     - RTL
+     - before
+     - after
+     - survivors after
+   * - default
+     - released, 1.125 GHz
+     - 27, 20
+     - 27, 20
+     - 4, 25, 27
+   * - default
+     - revision C, 1.125 GHz
+     - 28, 20
+     - 28, 20
+     - 4, 25
+   * - default
+     - released, 1.25 GHz
+     - 26, 20
+     - 27, 20
+     - 4, 25, 27
+   * - default
+     - revision C, 1.25 GHz
+     - 28, 20
+     - 28, 20
+     - 4, 25
+   * - seed 2
+     - released
+     - 25, 17
+     - 27, 18
+     - 5, 11, 29; 93, 96
+   * - seed 2
+     - revision C
+     - 25, 17
+     - 27, 18
+     - 5, 11, 29; 94, 98
+   * - seed 3
+     - released
+     - 24, 16
+     - 28, 18
+     - 4, 25; 94, 95
+   * - seed 3
+     - revision C
+     - 24, 17
+     - 28, 18
+     - 4, 25; 94, 95
+
+Survivors in control logic follow the semicolon. The control draw of the second seed differed by one caught
+mutant between the two runs (on the released RTL a TAP compare before and a window entry's write flag after), so the
+number of the ``func_ce`` mutant moved from 97 to 96 on the released RTL and to 98 on revision C's. The default
+draw's "before" figures are those of the release sign-off. The 1.25 GHz grade's gain is mutant 23 of M5, which the
+``apb`` run caught there this time; the new tests catch none of the default draw's survivors. Coverage after the
+tests is 99.19% of lines and 98.83% of branches on the released RTL (98.60% before) and 99.19% and 98.84% on
+revision C's.
 
 Found in closure and hand-off
 -----------------------------

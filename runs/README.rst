@@ -235,3 +235,13 @@ stage. The record of each run is the ``.rst`` file of its name.
      - not run again (only changed nets routed)
      - 0 router, 0 deck markers judged
      - 9,638, 9,746
+   * - r25_mutant_draws
+     - e40ec2b
+     - bench, coverage and mutants only: the second and third mutant draws before and after new tests, the
+       default draw of all four configurations
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1,0 +1,114 @@
+Mutant draws
+============
+
+Sign-off judges one draw of 30 mutants over all modules and 20 in control logic. We ran two more draws
+(``signoff run ... --only mutants --seed 2`` and ``--seed 3``) on the released RTL and on revision C's, to find
+what the testbench misses beyond that draw. Both fell below the bar before this work. The testbench gained tests
+for the survivors that an output can show, and the rest were argued or proved equivalent. No RTL changed.
+
+Survivors and their answers
+---------------------------
+
+Each survivor's mutated line was read to find the behaviour that differs, and a stimulus was then chosen where the
+Interface states the outcome. The new tests judge through the bench's reference model and scoreboard.
+
+- The first spill of a bucket allocated behind 0 to 24 waiting walks, with a lookup of its bucket three cycles
+  later, catches a spill's head correction lost at window entries 19, 22 and 23 (a lookup answered in 7 cycles that
+  must walk) and a chain write never counted at entry 18 (the window does not empty).
+- A learn after software deletes the last placement, for each of the eight ways, catches a stale placement in the
+  previous-entry repeat.
+- A chain entry aged out by software with the chain bank full catches the walker comparing entries whose valid bit
+  is 0 and a free-bitmap bit written by another entry's indirect write.
+- A lookup queued 0 to 12 walks behind a learn of its key catches a replay's own-entry compare against the wrong
+  slot, which left the lookup unmarked, so it walked and missed.
+- ENTRY_DATA written from word 3 down catches every data write landing in word 3.
+
+Each new test was run with the mutant on, by rebuilding sign-off's mutant bench (``mutants/bench0``, the same
+``mutated.v``) with the new testbench and passing ``+signoff_mutant=N``, and after the commit through the
+``mutants/runs/N.log.cmd`` that sign-off writes. For example:
+
+::
+
+    BENCH FAIL: window: cycle 31339 (27859926): tag 0381 lookup key cc8a76f28c3dff3027e50892ba accepted at 31332:
+    answered in 7 cycles but must wait for the walker
+
+Mutant 5 of the second draw (the main write queue's pointer compared with position 23 with bit 3 stuck at 0) is
+proved equivalent by ``sby -f tests/cases/slot_queue_mutant.sby -d DIR`` (ABC's pdr, 4 s). The same miter with bit
+2 stuck fails, so the check can fail. The other survivors are argued in design review rows M6 and M7 and not
+proved.
+
+Mutant 27 of the default draw (row M4) was tried once more on the released RTL, on the mutant and design netlists
+that sign-off's own proof writes (``proofs/proof27.blif``, ``proofs/proof.aig``, taken while a run was in its proof
+phase). ABC's register correspondence with 5,000 conflicts a step took the miter from 25,396 to 23,647 registers,
+and pdr then ran to its limit:
+
+::
+
+    Reached timeout (2200 seconds) in frame 249.
+    Block =20655  Oblig =106432  Clause = 48647  Call =4253916 (sat=55.8%)  Cex =   0  Start =13978
+    Property UNDECIDED.  Time =  2200.98 sec
+
+About 42 minutes of CPU were spent on it in all. The row stays open.
+
+Results
+-------
+
+Scores are caught of 30, then caught of 20 in control. "Before" is commit dc96f26 for the second and third draws
+and the release sign-off for the default draw, "after" is commit e40ec2b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - RTL
+     - before
+     - after
+   * - default
+     - released, 1.125 GHz
+     - 27, 20
+     - 27, 20
+   * - default
+     - revision C, 1.125 GHz
+     - 28, 20
+     - 28, 20
+   * - default
+     - released, 1.25 GHz
+     - 26, 20
+     - 27, 20
+   * - default
+     - revision C, 1.25 GHz
+     - 28, 20
+     - 28, 20
+   * - seed 2
+     - released, revision C
+     - 25, 17
+     - 27, 18
+   * - seed 3
+     - released
+     - 24, 16
+     - 28, 18
+   * - seed 3
+     - revision C
+     - 24, 17
+     - 28, 18
+
+Coverage after the tests, from ``--only bench,coverage,mutants`` on both RTLs:
+
+::
+
+    lines     pass 99.189 % (at least 90), 979 of 987 covered
+    branches  pass 98.834 % (at least 90), 424 of 429 covered
+    lines     pass 99.191 % (at least 90), 981 of 989 covered     (revision C)
+    branches  pass 98.837 % (at least 90), 425 of 430 covered     (revision C)
+
+All twelve bench runs together took 6.3 s of wall time on the released RTL and 7.7 s on revision C's, against the
+limit of 40 s. The ``window`` run grew from 0.2 s to 0.7 s, and from 12,693 to 46,970 cycles.
+
+Not done
+--------
+
+- Survivors 11, 29, 93 (94 on revision C) and 97 of the second draw and 4, 25, 94 and 95 of the third are argued
+  equivalent in rows M6 and M7 but have no proof. Their arguments rest on states that the whole block reaches (the
+  macros' contents, the walker's order, the reset length across two clocks) or on the clock gates' timing, which
+  none of the proofs tried here models.
+- Mutant 27 of the default draw stays undecided on the released RTL.
