@@ -112,3 +112,7 @@ Not done
   macros' contents, the walker's order, the reset length across two clocks) or on the clock gates' timing, which
   none of the proofs tried here models.
 - Mutant 27 of the default draw stays undecided on the released RTL.
+- The same route on sign-off's netlists was tried for the clock-gate survivors (mutant 4 of the default and third
+  draws, 11 of the second). After register correspondence each miter's output was the constant 1, so the check's
+  model tells them apart in the first cycle, which we take to be at the gate's own enable pin. That route cannot
+  prove them.
