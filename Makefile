@@ -41,7 +41,7 @@ export SDC_DIR
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade \
+.PHONY: all lint test-model mutant-proofs check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade \
 	signoff-revision signoff ci clean counter-unit
 
 # Every result from committed files: the layouts and hand-off views of both grades, revision B's metal-only
@@ -88,6 +88,20 @@ counter-unit: revision-source
 	$(REVISION_BUILD)/counter_unit/Vft_counter_tb > $(REVISION_BUILD)/counter_unit/run.log 2>&1; \
 		grep -E '^UNIT (PASS|FAIL)' $(REVISION_BUILD)/counter_unit/run.log; \
 		grep -qx 'UNIT PASS' $(REVISION_BUILD)/counter_unit/run.log && ! grep -q -E 'UNIT FAIL|%Error' $(REVISION_BUILD)/counter_unit/run.log
+
+# MUTANT PROOFS
+# Each proof is a miter of RTL against its mutant copy, run by the engine its file names. A task named wrong
+# holds a mutant that is not equivalent, or a weaker condition, and must fail.
+MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare
+
+mutant-proofs:
+	rm -rf $(BUILD)/mutant_proofs
+	mkdir -p $(BUILD)/mutant_proofs
+	for proof in $(MUTANT_PROOFS); do \
+		sby -f tests/cases/$$proof.sby --prefix $(BUILD)/mutant_proofs/$$proof > $(BUILD)/mutant_proofs/$$proof.log 2>&1 \
+			|| { tail -20 $(BUILD)/mutant_proofs/$$proof.log; exit 1; }; \
+		grep -h 'DONE' $(BUILD)/mutant_proofs/$$proof.log; \
+	done
 
 # FLOORPLAN AND SCAN TARGETS
 LEF_DIR = $(PLATFORM_DIR)/lef
