@@ -92,7 +92,7 @@ counter-unit: revision-source
 # MUTANT PROOFS
 # Each proof is a miter of RTL against its mutant copy, run by the engine its file names. A task named wrong
 # holds a mutant that is not equivalent, or a weaker condition, and must fail.
-MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare
+MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare request_sync_mutant
 
 mutant-proofs:
 	rm -rf $(BUILD)/mutant_proofs
