@@ -646,15 +646,23 @@ Found by the models and the testbench
        behind 0 to 24 waiting walks, so that it takes each window entry in turn. A lookup of its bucket follows three
        cycles later, before the new head is written, and must walk, and the window must then empty. Mutant 5 is
        proved equivalent, since the pointer never passes 24 and the compare still matches position 23 alone. The
-       other four are argued equivalent but not proved. Mutant 11 reloads the key that the S2 register holds, which
-       changes only with a valid request. Mutant 29 leaves a replaying entry out of ``waiting``, but a request of
-       its key still walks, because while any entry of a key waits, its bucket has a valid corrected head. Mutant
+       other four are argued equivalent but not proved. Mutant 11 clocks channel 0's key copy in every cycle while
+       the test enable is low, and only with a request in S2 while it is high. ABC's pdr shows that the copy and the
+       compares of macros 0 and 1 equal the design's whenever S3 holds a request, for every input sequence, and that
+       resolve's outputs ignore the compares while S3 is empty if the test enable is low. With the clock-gate force
+       set, S4 loads the compares in every cycle and resolve's allocation outputs differ in the first cycle. The
+       window's entry data take them under the force, so the rest of the argument is that the force is set only while
+       the block is idle (Specification, Clock gating) and that an entry's data are loaded at its allocation before
+       they are read. That part is not proved. Mutant 29 leaves a replaying entry out of ``waiting``, but a request
+       of its key still walks, because while any entry of a key waits, its bucket has a valid corrected head. Mutant
        93 keeps entry 12 in WAIT while it is walked, which only lets a placement of its key mark it, and no such
        placement can be made while the walker holds that key. Mutant 97 reads one macro at the S1 address in idle
-       cycles, and the read register loads only after an issued read. The draw now scores 27 of 30 and 18 of 20
-       on both RTLs (table below).
-     - ``+test=window``; ``sby -f tests/cases/slot_queue_mutant.sby -d DIR`` (ABC's pdr, 4 s); the second draw,
-       run outside sign-off
+       cycles, and the read register loads only after an issued read. With the clock-gate force set it loads in every
+       cycle, so this mutant meets the same open case as mutant 11, and no proof was tried. The draw now scores 27 of
+       30 and 18 of 20 on both RTLs (table below).
+     - ``+test=window``; ``make mutant-proofs``: ``slot_queue_mutant.sby`` (ABC's pdr, 4 s),
+       ``channel_key_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, 2 s and 20 to 35 s, mutant 11 in part); the
+       second draw, run outside sign-off
    * - M7
      - A third draw (``--seed 3``) scored 24 of 30 on both RTLs, and 16 of 20 in control on the released RTL and 17
        of 20 on revision C's. Survivors: 4 (as M1, the read register of ``u_table1_way1``), 5 (bit 108 of the free
@@ -667,18 +675,26 @@ Found by the models and the testbench
      - low
      - Six are caught by new tests. The ``chain`` run ages out an entry of a long chain with the chain bank full.
        With only its valid bit cleared, the walker must pass over it (96). Once it is unlinked and freed, one spill
-       takes it and the next finds the bank full (5). The ``walker`` run queues a lookup 0 to 12 walks behind a
-       learn of its key that is placed in the main table (27). The ``window`` run deletes the key of the last
-       placement by an indirect write and learns into its buckets again, for each way (30), and the spill test of
-       M6 catches 28. The ``apb`` run writes ENTRY_DATA from word 3 down and reads all four back (104), and checks
-       a clear at rows 0, 128, 192, 224, 240, 248, 252, 254 and 255. The other four are argued equivalent but not
-       proved. Mutant 4 reloads the macro output in every cycle, and the register is read only in the cycle after
-       an issued read. Mutant 25 is mutant 29 of M6 for a walking entry. Mutant 95 clears the 256 rows in another
-       order over the same 256 cycles, since the counter runs through each group of four rows in turn. Mutant 94
-       differs only if the APB request is high at the last edge of a core reset. The APB side drops it within 3
-       ``apb_pclk`` cycles of seeing the reset, and a reset lasts at least 32 ``clk`` and 6 ``apb_pclk`` cycles.
-       The draw now scores 28 of 30 and 18 of 20 on both RTLs.
-     - ``+test=chain``, ``+test=walker``, ``+test=window``, ``+test=apb``; the third draw, run outside sign-off
+       takes it and the next finds the bank full (5). The ``walker`` run queues a lookup 0 to 12 walks behind a learn
+       of its key that is placed in the main table (27). The ``window`` run deletes the key of the last placement by
+       an indirect write and learns into its buckets again, for each way (30), and the spill test of M6 catches 28.
+       The ``apb`` run writes ENTRY_DATA from word 3 down and reads all four back (104), and checks a clear at rows
+       0, 128, 192, 224, 240, 248, 252, 254 and 255. Mutant 94 is proved equivalent. The other three are argued
+       equivalent but not proved. Mutant 4 is mutant 11 of M6 for the read register of macro 3 (``u_table1_way1``),
+       which then loads the macro output in every cycle. The same two proofs hold for it (``way_read_mutant.sby``
+       with ``resolve_compare.sby``), and the same case of the clock-gate force stays open. Mutant 25 is mutant 29 of
+       M6 for a walking entry. Mutant 95 clears the 256 rows in another order over the same 256 cycles, since the
+       counter runs through each group of four rows in turn. Mutant 94 differs only if the APB request is high at the
+       last edge of a core reset. The APB side drops it within 3 ``apb_pclk`` cycles of seeing the reset, and a reset
+       lasts at least 32 ``clk`` and 6 ``apb_pclk`` cycles. ABC's pdr proves every output of the reset synchronizer
+       and both halves of the handshake equal to the design's under the Interface's clocks and reset length, which
+       the proof assumes: 4 or 5 ``clk`` rises between two ``apb_pclk`` rises (``clk`` at 1.125 or 1.25 GHz,
+       ``apb_pclk`` at 250 MHz, any phase), and ``rst_n`` low for at least 32 ``clk`` cycles. With a reset of 8
+       ``clk`` cycles, or with the second stage's reset lost as well, the same miter fails. The draw now scores 28 of
+       30 and 18 of 20 on both RTLs.
+     - ``+test=chain``, ``+test=walker``, ``+test=window``, ``+test=apb``; ``make mutant-proofs``:
+       ``way_read_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, under 1 s and 20 to 35 s, mutant 4 in part),
+       ``request_sync_mutant.sby`` (ABC's pdr, 52 s, mutant 94); the third draw, run outside sign-off
 
 Mutant draws
 ~~~~~~~~~~~~

@@ -34,8 +34,81 @@ Each new test was run with the mutant on, by rebuilding sign-off's mutant bench 
 
 Mutant 5 of the second draw (the main write queue's pointer compared with position 23 with bit 3 stuck at 0) is
 proved equivalent by ``sby -f tests/cases/slot_queue_mutant.sby -d DIR`` (ABC's pdr, 4 s). The same miter with bit
-2 stuck fails, so the check can fail. The other survivors are argued in design review rows M6 and M7 and not
-proved.
+2 stuck fails, so the check can fail. The proofs that follow cover mutant 94 of the third draw in full and
+mutants 11 of the second and 4 of the third in part. The rest are argued in design review rows M6 and M7.
+
+Proofs of the clock-gate survivors
+----------------------------------
+
+Mutant 11 of the second draw inverts the test enable at the clock gate of channel 0's key copy, and mutant 4 of the
+third draw does the same at the read register of macro 3 (``u_table1_way1``). Each proof is a miter of the RTL
+against a copy with the mutant applied, from zeros, with the clock-gating cell's model from ``models/`` (its enable
+latch included) and free clocks (SBY's ``multiclock on``). ``make mutant-proofs`` runs them all and fails if any
+result differs from the expected one. All five proof files together took 96 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 14 20
+
+   * - proof
+     - claim
+     - engine, time
+     - with a wrong mutant
+   * - ``channel_key_mutant.sby``
+     - Channel 0's key copy and the compares of macros 0 and 1 equal the design's whenever S3 holds a request,
+       for every input sequence.
+     - ABC's pdr, 1.5 s
+     - the copy's gate enable held at 0: fails
+   * - ``way_read_mutant.sby``
+     - The same for macro 3's read register, with the mutant copy made by ``way_compare_mutant.patch``.
+     - ABC's pdr, 0.3 s
+     - the gate enable held at 0: fails
+   * - ``resolve_compare.sby``
+     - Resolve's outputs ignore the way compares while S3 is empty, if the test enable is low.
+     - ABC's pdr, 20 to 35 s
+     - the compares tied while S3 is empty instead: fails
+
+The same resolve miter with the test enable free fails in the first cycle, on ``alloc_location``,
+``alloc_macro``, ``alloc_row_link`` and ``mark_location``. With the clock-gate force set, S4 loads the compares in
+every cycle, and the window's entry data then load resolve's allocation outputs in every cycle as well. So the
+proofs cover both mutants while ``scan_en`` and the force are low, and the case of the force rests on the
+Specification's rule that software sets it only while the block is idle. That case is not proved, and both
+mutants stay argued. The ``func_ce`` mutant of the second draw (96 on the released RTL, 98 on revision C's)
+changes what one way's read register sees in idle cycles, so it meets the same case of the force, and we did not
+try it.
+
+Proof of the request synchronizer survivor
+------------------------------------------
+
+Mutant 94 of the third draw leaves the first stage of the core's request synchronizer (``u_apb_core.u_req_sync``)
+out of the core reset. It differs only if the APB side's request is still high at the last edge of a core reset,
+so the proof needs the reset synchronizer, the APB side and the core side together, and the reset length and the
+clock ratio that the Interface states. ``stated_clocks.sv`` assumes 4 or 5 ``clk`` rises between two ``apb_pclk``
+rises, which holds at any phase for ``clk`` at 1.125 or 1.25 GHz against ``apb_pclk`` at 250 MHz, and ``rst_n``
+low for at least 32 ``clk`` cycles. The APB bus, ``apb_presetn`` and the register file's answers are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - task of ``request_sync_mutant.sby``
+     - change
+     - result (ABC's pdr)
+   * - ``proof``
+     - mutant 94, from ``request_sync_mutant.patch``
+     - proved, 45 s alone, 52 s in ``make mutant-proofs``
+   * - ``wrong``
+     - the second stage's reset lost as well
+     - fails in frame 5
+   * - ``short``
+     - ``rst_n`` low for 8 ``clk`` cycles instead of 32
+     - fails in frame 20
+
+A first model with both clocks at exactly their stated periods, in steps of 1/18 ns and then 1/9 ns, needed
+512 or 256 steps of reset before anything could differ. ABC's pdr ran 4.5 minutes on each and reached frames 124
+and 30 without a result, so we stopped it and counted clock edges instead.
+
+None of the files in these proofs is changed by revision C, so they hold for both RTLs.
 
 Mutant 27 of the default draw (row M4) was tried once more on the released RTL, on the mutant and design netlists
 that sign-off's own proof writes (``proofs/proof27.blif``, ``proofs/proof.aig``, taken while a run was in its proof
@@ -107,10 +180,10 @@ limit of 40 s. The ``window`` run grew from 0.2 s to 0.7 s, and from 12,693 to 4
 Not done
 --------
 
-- Survivors 11, 29, 93 (94 on revision C) and 97 of the second draw and 4, 25, 94 and 95 of the third are argued
-  equivalent in rows M6 and M7 but have no proof. Their arguments rest on states that the whole block reaches (the
-  macros' contents, the walker's order, the reset length across two clocks) or on the clock gates' timing, which
-  none of the proofs tried here models.
+- Survivors 29, 93 (94 on revision C) and 96 (98 on revision C) of the second draw and 25 and 95 of the third
+  were not tried. Their arguments rest on states that the whole block reaches (the macros' contents, the window's
+  entries, the walker's order). Survivors 11 of the second draw and 4 of the third are proved only while
+  ``scan_en`` and the clock-gate force are low, and 96 (98) meets the same case of the force.
 - Mutant 27 of the default draw stays undecided on the released RTL.
 - The same route on sign-off's netlists was tried for the clock-gate survivors (mutant 4 of the default and third
   draws, 11 of the second). After register correspondence each miter's output was the constant 1, so the check's

@@ -86,9 +86,9 @@ Open and known limits:
   (`make GRADE=1250 revision-equivalence REVISION=c`) stands in for it. That configuration ends SIGNOFF OPEN, and
   FAIL in a release run.
 - Sign-off's mutant draw puts no mutant on revision C's changed lines; a second draw does, and catches both. The
-  second and third draws score 27 and 28 of 30 on both RTLs after tests for their survivors, and eight survivors
-  of theirs are argued equivalent without a proof (review rows M6 and M7). Mutant 27 still ends at the time limit
-  on the released RTL (M4).
+  second and third draws score 27 and 28 of 30 on both RTLs after tests for their survivors. Seven survivors of
+  theirs are argued equivalent without a full proof, two of them proved only with the clock-gate force clear
+  (review rows M6 and M7, `make mutant-proofs`). Mutant 27 still ends at the time limit on the released RTL (M4).
 - A metal-only revision of the 1.25 GHz grade does not yet keep to M1 to M3 (Integration notes, Revisions).
 - The idle-pin check holds the pins at X on the RTL only; random values and the netlists are not checked.
 - A manufacturer code of 0 names no manufacturer; a chip that ships needs a revision with its owner's code.
