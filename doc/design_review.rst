@@ -650,16 +650,16 @@ Found by the models and the testbench
        the test enable is low, and only with a request in S2 while it is high. ABC's pdr shows that the copy and the
        compares of macros 0 and 1 equal the design's whenever S3 holds a request, for every input sequence, and that
        resolve's outputs ignore the compares while S3 is empty if the test enable is low. With the clock-gate force
-       set, S4 loads the compares in every cycle and resolve's allocation outputs differ in the first cycle. The
-       window's entry data take them under the force, so the rest of the argument is that the force is set only while
-       the block is idle (Specification, Clock gating) and that an entry's data are loaded at its allocation before
-       they are read. That part is not proved. Mutant 29 leaves a replaying entry out of ``waiting``, but a request
-       of its key still walks, because while any entry of a key waits, its bucket has a valid corrected head. Mutant
-       93 keeps entry 12 in WAIT while it is walked, which only lets a placement of its key mark it, and no such
-       placement can be made while the walker holds that key. Mutant 97 reads one macro at the S1 address in idle
-       cycles, and the read register loads only after an issued read. With the clock-gate force set it loads in every
-       cycle, so this mutant meets the same open case as mutant 11, and no proof was tried. The draw now scores 27 of
-       30 and 18 of 20 on both RTLs (table below).
+       set, S4 loads the compares in every cycle and resolve's allocation outputs can then differ from the first
+       cycle. The window's entry data take them under the force, so the rest of the argument is that the force is set
+       only while the block is idle (Specification, Clock gating) and that an entry's data are loaded at its
+       allocation before they are read. That part is not proved. Mutant 29 leaves a replaying entry out of
+       ``waiting``, but a request of its key still walks, because while any entry of a key waits, its bucket has a
+       valid corrected head. Mutant 93 keeps entry 12 in WAIT while it is walked, which only lets a placement of its
+       key mark it, and no such placement can be made while the walker holds that key. Mutant 97 reads one macro at
+       the S1 address in idle cycles, and the read register loads only after an issued read. With the clock-gate
+       force set it loads in every cycle, so this mutant meets the same open case as mutant 11, and no proof was
+       tried. The draw now scores 27 of 30 and 18 of 20 on both RTLs (table below).
      - ``+test=window``; ``make mutant-proofs``: ``slot_queue_mutant.sby`` (ABC's pdr, 4 s),
        ``channel_key_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, 2 s and 20 to 35 s, mutant 11 in part); the
        second draw, run outside sign-off
