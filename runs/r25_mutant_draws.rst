@@ -33,8 +33,8 @@ Each new test was run with the mutant on, by rebuilding sign-off's mutant bench 
     answered in 7 cycles but must wait for the walker
 
 Mutant 5 of the second draw (the main write queue's pointer compared with position 23 with bit 3 stuck at 0) is
-proved equivalent by ``sby -f tests/cases/slot_queue_mutant.sby -d DIR`` (ABC's pdr, 4 s). The same miter with bit
-2 stuck fails, so the check can fail. The proofs that follow cover mutant 94 of the third draw in full and
+proved equivalent by ``tests/cases/slot_queue_mutant.sby`` (ABC's pdr, 4 s). The same miter with bit 2 stuck fails
+(its task ``wrong``), so the check can fail. The proofs that follow cover mutant 94 of the third draw in full and
 mutants 11 of the second and 4 of the third in part. The rest are argued in design review rows M6 and M7.
 
 Proofs of the clock-gate survivors
