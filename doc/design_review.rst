@@ -660,9 +660,9 @@ Found by the models and the testbench
        the S1 address in idle cycles, and the read register loads only after an issued read. With the clock-gate
        force set it loads in every cycle, so this mutant meets the same open case as mutant 11, and no proof was
        tried. The draw now scores 27 of 30 and 18 of 20 on both RTLs (table below).
-     - ``+test=window``; ``make mutant-proofs``: ``slot_queue_mutant.sby`` (ABC's pdr, 4 s),
-       ``channel_key_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, 2 s and 20 to 35 s, mutant 11 in part); the
-       second draw, run outside sign-off
+     - ``+test=window``; ``make mutant-proofs``: ``slot_queue_mutant.sby`` (ABC's pdr, 4 to 11 s),
+       ``channel_key_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, 2 to 4 s and 20 to 56 s, mutant 11 in
+       part); the second draw, run outside sign-off
    * - M7
      - A third draw (``--seed 3``) scored 24 of 30 on both RTLs, and 16 of 20 in control on the released RTL and 17
        of 20 on revision C's. Survivors: 4 (as M1, the read register of ``u_table1_way1``), 5 (bit 108 of the free
@@ -693,8 +693,8 @@ Found by the models and the testbench
        ``clk`` cycles, or with the second stage's reset lost as well, the same miter fails. The draw now scores 28 of
        30 and 18 of 20 on both RTLs.
      - ``+test=chain``, ``+test=walker``, ``+test=window``, ``+test=apb``; ``make mutant-proofs``:
-       ``way_read_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, under 1 s and 20 to 35 s, mutant 4 in part),
-       ``request_sync_mutant.sby`` (ABC's pdr, 52 s, mutant 94); the third draw, run outside sign-off
+       ``way_read_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, under 2 s and 20 to 56 s, mutant 4 in part),
+       ``request_sync_mutant.sby`` (ABC's pdr, 45 to 52 s, mutant 94); the third draw, run outside sign-off
 
 Mutant draws
 ~~~~~~~~~~~~

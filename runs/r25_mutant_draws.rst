@@ -44,7 +44,8 @@ Mutant 11 of the second draw inverts the test enable at the clock gate of channe
 third draw does the same at the read register of macro 3 (``u_table1_way1``). Each proof is a miter of the RTL
 against a copy with the mutant applied, from zeros, with the clock-gating cell's model from ``models/`` (its enable
 latch included) and free clocks (SBY's ``multiclock on``). ``make mutant-proofs`` runs them all and fails if any
-result differs from the expected one. All five proof files together took 96 s of wall time.
+result differs from the expected one. All five proof files together took 96 s and 143 s of wall time on two runs,
+as the machine's load varied.
 
 .. list-table::
    :header-rows: 1
@@ -57,15 +58,15 @@ result differs from the expected one. All five proof files together took 96 s of
    * - ``channel_key_mutant.sby``
      - Channel 0's key copy and the compares of macros 0 and 1 equal the design's whenever S3 holds a request,
        for every input sequence.
-     - ABC's pdr, 1.5 s
+     - ABC's pdr, 1.5 to 4 s
      - the copy's gate enable held at 0: fails
    * - ``way_read_mutant.sby``
      - The same for macro 3's read register, with the mutant copy made by ``way_compare_mutant.patch``.
-     - ABC's pdr, 0.3 s
+     - ABC's pdr, 0.3 to 2 s
      - the gate enable held at 0: fails
    * - ``resolve_compare.sby``
      - Resolve's outputs ignore the way compares while S3 is empty, if the test enable is low.
-     - ABC's pdr, 20 to 35 s
+     - ABC's pdr, 20 to 56 s
      - the compares tied while S3 is empty instead: fails
 
 The same resolve miter with the test enable free fails in the first cycle, on ``alloc_location``,
