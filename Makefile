@@ -90,8 +90,8 @@ counter-unit: revision-source
 		grep -qx 'UNIT PASS' $(REVISION_BUILD)/counter_unit/run.log && ! grep -q -E 'UNIT FAIL|%Error' $(REVISION_BUILD)/counter_unit/run.log
 
 # MUTANT PROOFS
-# Each proof is a miter of RTL against its mutant copy, run by the engine its file names. A task named wrong
-# holds a mutant that is not equivalent, or a weaker condition, and must fail.
+# Each proof is a miter of RTL against its mutant copy, run by the engine its file names. Tasks that expect a
+# failure (a wrong mutant, a shorter reset, the clock-gate force set) must fail, and sby then exits with 0.
 MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare request_sync_mutant
 
 mutant-proofs:
