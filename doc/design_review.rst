@@ -724,7 +724,7 @@ over all modules, then caught of 20 in control logic.
      - 4, 25
    * - default
      - released, 1.25 GHz
-     - 26, 20
+     - 27, 20
      - 27, 20
      - 4, 25, 27
    * - default
@@ -756,8 +756,7 @@ over all modules, then caught of 20 in control logic.
 Survivors in control logic follow the semicolon. The control draw of the second seed differed by one caught
 mutant between the two runs (on the released RTL a TAP compare before and a window entry's write flag after), so the
 number of the ``func_ce`` mutant moved from 97 to 96 on the released RTL and to 98 on revision C's. The default
-draw's "before" figures are those of the release sign-off. The 1.25 GHz grade's gain is mutant 23 of M5, which the
-``apb`` run caught there this time; the new tests catch none of the default draw's survivors. Coverage after the
+draw's "before" figures are those of release 1.5's sign-off, and the new tests catch none of its survivors. Coverage after the
 tests is 99.19% of lines and 98.83% of branches on the released RTL (98.60% before) and 99.19% and 98.84% on
 revision C's.
 

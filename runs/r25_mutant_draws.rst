@@ -147,7 +147,7 @@ and the release sign-off for the default draw, "after" is commit e40ec2b.
      - 28, 20
    * - default
      - released, 1.25 GHz
-     - 26, 20
+     - 27, 20
      - 27, 20
    * - default
      - revision C, 1.25 GHz
