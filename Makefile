@@ -40,6 +40,7 @@ export SDC_DIR
 
 include tools/tools.mk
 include model/model.mk
+include flow/power.mk
 
 .PHONY: all lint test-model check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade \
 	signoff-revision signoff ci clean counter-unit

@@ -1,0 +1,117 @@
+# POWER BASELINE
+# Power of each configuration's final netlist with its extracted parasitics at the typical corner, with the
+# activity that sign-off's power check reads, by group, unit and threshold voltage. Revision A of each grade is
+# also simulated in an idle run and a lookup-only run of the power bench. The layouts and sign-off records are
+# read from POWER_LAYOUTS (the build folder's layout: flow, g1250, revc, g1250_revc and signoff), and every
+# result goes to POWER_OUT. Included from the Makefile.
+
+POWER_LAYOUTS ?= build
+POWER_OUT ?= build/power
+POWER_CONFIGS = flow g1250 revc g1250_revc
+POWER_SIMULATED = flow g1250
+POWER_RUNS = idle lookups
+POWER_CYCLES = 4000
+POWER_SAIF_SCOPE = montbard_ft_power_tb/dut
+
+POWER_NAME_flow = montbard_ft
+POWER_NAME_g1250 = montbard_ft_1250mhz
+POWER_NAME_revc = montbard_ft-revc
+POWER_NAME_g1250_revc = montbard_ft_1250mhz-revc
+POWER_PERIOD_PS_flow = 889
+POWER_PERIOD_PS_g1250 = 800
+POWER_PERIOD_PS_revc = 889
+POWER_PERIOD_PS_g1250_revc = 800
+
+power_results = $(POWER_LAYOUTS)/$(1)/results/asap7/montbard_ft/base
+power_period_ns = $(shell $(PYTHON) -c 'print($(POWER_PERIOD_PS_$(1)) / 1000)')
+
+# The kit's macro Liberty gives the read data a rising_edge arc on a cell with no register, and the power
+# calculation then leaves the read data pins without activity or switching power. The copy read here gives that
+# arc as combinational, which changes no other figure.
+POWER_MACRO_LIB = $(POWER_OUT)/lib/fakeram_256x128.lib
+POWER_LIBS = $(filter-out %/fakeram_256x128.lib,$(call corner_libs,TT)) $(POWER_MACRO_LIB)
+
+$(POWER_MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+	mkdir -p $(dir $@)
+	sed '/bus(rd_out)/,/timing_type/ s/timing_type : rising_edge;/timing_type : combinational;/' $< > $@.new
+	grep -A12 'bus(rd_out)' $@.new | grep -q 'timing_type : combinational;' || { echo "$<: no read data arc"; exit 1; }
+	mv $@.new $@
+
+# Content stamps, as for the layout's stages
+define power_stamp
+	@mkdir -p $(POWER_OUT)/stamps
+	@{ $(2); sha256sum $(1) | cut -d ' ' -f 1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+POWER_TCL_INPUTS = flow/power_breakdown.tcl constraints/montbard_ft.sdc $(POWER_MACRO_LIB)
+
+# One power run: configuration, run name, activity file, output folder. Its clock pin report is written last, so
+# the rules name that file.
+define power_run
+	mkdir -p $(4)
+	LIB_FILES='$(POWER_LIBS)' LEF_FILES='$(VIEW_LEFS)' DEF=$(call power_results,$(1))/6_final.def \
+		SPEF=$(POWER_LAYOUTS)/$(1)/parasitics.spef CORE_PERIOD_PS=$(POWER_PERIOD_PS_$(1)) ACTIVITY=$(3) \
+		SAIF_SCOPE=$(POWER_SAIF_SCOPE) OUT=$(4) $(VIEW_EXE) -no_init -no_splash -threads 1 -exit flow/power_breakdown.tcl \
+		> $(4)/power.log 2>&1 || (grep -v WARNING $(4)/power.log | tail -20; exit 1)
+endef
+
+# WORKLOAD OF EVERY CONFIGURATION
+define power_config
+$(POWER_OUT)/stamps/$(1)_workload.sha: FORCE $(POWER_MACRO_LIB)
+	$$(call power_stamp,$(call power_results,$(1))/6_final.def $(POWER_LAYOUTS)/$(1)/parasitics.spef \
+		$(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/activity/activity.tcl $(POWER_TCL_INPUTS),$(VIEW_EXE) -version)
+
+$(POWER_OUT)/$(1)/workload/clock_pins.json: $(POWER_OUT)/stamps/$(1)_workload.sha
+	$$(call power_run,$(1),workload,$(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/activity/activity.tcl,$(POWER_OUT)/$(1)/workload)
+
+# Worst setup slack of every low-Vt cell in func at the slow corner, for the Vt recovery estimate
+$(POWER_OUT)/$(1)/slack/slack.tsv: $(POWER_OUT)/stamps/$(1)_workload.sha flow/power_slack.tcl
+	mkdir -p $(POWER_OUT)/$(1)/slack
+	LIB_FILES='$(call corner_libs,SS)' LEF_FILES='$(VIEW_LEFS)' DEF=$(call power_results,$(1))/6_final.def \
+		SPEF=$(POWER_LAYOUTS)/$(1)/parasitics.spef CORE_PERIOD_PS=$(POWER_PERIOD_PS_$(1)) OUT=$(POWER_OUT)/$(1)/slack \
+		$(VIEW_EXE) -no_init -no_splash -threads 1 -exit flow/power_slack.tcl > $(POWER_OUT)/$(1)/slack/slack.log 2>&1 \
+		|| (grep -v WARNING $(POWER_OUT)/$(1)/slack/slack.log | tail -20; exit 1)
+
+$(POWER_OUT)/$(1)/workload.json: $(POWER_OUT)/$(1)/workload/clock_pins.json $(POWER_OUT)/$(1)/slack/slack.tsv \
+		scripts/power_breakdown.py scripts/gate_netlist.py
+	$(PYTHON) scripts/power_breakdown.py --netlist $(call power_results,$(1))/6_final.v --power $(POWER_OUT)/$(1)/workload \
+		--period-ns $(call power_period_ns,$(1)) --name '$(POWER_NAME_$(1)) workload' \
+		--reference $(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/report.json \
+		--slack $(POWER_OUT)/$(1)/slack/slack.tsv --libs $(call corner_libs,TT) --out $$@
+endef
+
+# IDLE AND LOOKUP-ONLY RUNS OF REVISION A
+define power_simulated
+$(POWER_OUT)/stamps/$(1)_activity.sha: FORCE
+	$$(call power_stamp,$(call power_results,$(1))/6_final.v tb/montbard_ft_power_tb.sv models/fakeram_256x128.sv models/asap7_registers.sv models/ICGx1_ASAP7_75t_R.sv \
+		scripts/power_activity.py scripts/gate_netlist.py,verilator --version; echo $(POWER_CYCLES) $(POWER_RUNS))
+
+$(POWER_OUT)/$(1)/activity/done: $(POWER_OUT)/stamps/$(1)_activity.sha
+	rm -f $$@
+	$(PYTHON) scripts/power_activity.py --rebuild --netlist $(call power_results,$(1))/6_final.v --work $(POWER_OUT)/$(1)/activity \
+		--period-ns $(call power_period_ns,$(1)) --cycles $(POWER_CYCLES) --threads $(THREADS) $(POWER_RUNS)
+	touch $$@
+
+$(POWER_OUT)/$(1)/%/clock_pins.json: $(POWER_OUT)/$(1)/activity/done $(POWER_OUT)/stamps/$(1)_workload.sha
+	$$(call power_run,$(1),$$*,$(POWER_OUT)/$(1)/activity/$$*.saif,$(POWER_OUT)/$(1)/$$*)
+
+$(POWER_OUT)/$(1)/%.json: $(POWER_OUT)/$(1)/%/clock_pins.json scripts/power_breakdown.py scripts/gate_netlist.py
+	$(PYTHON) scripts/power_breakdown.py --netlist $(call power_results,$(1))/6_final.v --power $(POWER_OUT)/$(1)/$$* \
+		--period-ns $(call power_period_ns,$(1)) --name '$(POWER_NAME_$(1)) $$*' --out $$@
+endef
+
+$(foreach config,$(POWER_CONFIGS),$(eval $(call power_config,$(config))))
+$(foreach config,$(POWER_SIMULATED),$(eval $(call power_simulated,$(config))))
+
+# The simulated runs' reports come from a pattern rule, and make would delete them as intermediate files
+.SECONDARY: $(foreach config,$(POWER_SIMULATED),$(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(config)/$(run)/clock_pins.json))
+
+POWER_SUMMARIES = $(foreach config,$(POWER_CONFIGS),$(POWER_OUT)/$(config)/workload.json) \
+	$(foreach config,$(POWER_SIMULATED),$(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(config)/$(run).json))
+
+$(POWER_OUT)/tables.rst: $(POWER_SUMMARIES) scripts/power_tables.py
+	$(PYTHON) scripts/power_tables.py --out $@ $(POWER_SUMMARIES)
+
+.PHONY: power-baseline
+power-baseline: $(POWER_OUT)/tables.rst
