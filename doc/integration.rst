@@ -210,6 +210,65 @@ full-height M7 routing blockages, one centred over each macro, each a ninth of a
 all on the 252.72 um die of this layout). The chip may route its buses straight across the block in those bands. The rest of M7 carries the
 block's own read and write buses over the macros and in the channels. M8 and M9 carry the power grid.
 
+Power
+-----
+
+The block's power at the typical corner, from the final netlist and its extracted parasitics, is given below by
+group (runs record Power baseline). The workload is sign-off's peak case and its totals are sign-off's
+``power_mw``. Idle is the block enabled with no request and the APB bus idle, and the lookup stream is one lookup
+in every cycle. Revision C adds 4 uW (1.125 GHz) and 3 uW (1.25 GHz) to revision A's workload figure. The macros'
+figures rest on their typical-only model and are estimates. Their Liberty charges the clock in every cycle, which
+sets most of the idle figure, and idle they also carry 3.1 mW (1.125 GHz) of the random read data that the
+simulation model gives while a macro is not enabled.
+
+.. list-table:: Power by group (mW), revision A
+   :header-rows: 1
+
+   * - group
+     - 1.125 GHz workload
+     - 1.125 GHz idle
+     - 1.125 GHz lookups
+     - 1.25 GHz workload
+     - 1.25 GHz idle
+     - 1.25 GHz lookups
+   * - clock network (tree, gates, register clock pins)
+     - 12.85
+     - 8.84
+     - 14.22
+     - 14.60
+     - 9.92
+     - 16.28
+   * - registers, other than clock pins
+     - 3.55
+     - 0.33
+     - 4.90
+     - 3.95
+     - 0.36
+     - 5.55
+   * - combinational
+     - 7.25
+     - 0.39
+     - 10.70
+     - 8.08
+     - 0.44
+     - 12.10
+   * - macros (estimate)
+     - 29.59
+     - 31.53
+     - 29.46
+     - 32.74
+     - 34.81
+     - 32.59
+   * - total
+     - 53.23
+     - 41.08
+     - 59.29
+     - 59.38
+     - 45.53
+     - 66.52
+
+Standard-cell leakage is 0.11 mW (1.125 GHz) and 0.13 mW (1.25 GHz). The macros leak 1.16 mW in both grades.
+
 Power grid and bumps
 --------------------
 

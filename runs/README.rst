@@ -235,3 +235,13 @@ stage. The record of each run is the ``.rst`` file of its name.
      - not run again (only changed nets routed)
      - 0 router, 0 deck markers judged
      - 9,638, 9,746
+   * - r25_power_baseline
+     - 7c6ba22
+     - power of release 1.5's final layouts by group, unit and Vt at the workload, idle and a lookup stream; no
+       change made
+     - unchanged
+     - unchanged
+     - unchanged
+     - not rerouted
+     - not rerouted
+     - unchanged
