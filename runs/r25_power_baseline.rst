@@ -476,14 +476,51 @@ None of these was applied. Savings are at the 1.125 GHz workload (53.233 mW) unl
        sizing on a routed layout gives. Not measured.
      - Each resize needs the ECO's timing at both corners and hold at FF; scan shift paths are unaffected.
 
+The idle and lookup-only figures come from another path than sign-off's activity: our register models, the
+simulator's SAIF and ``read_saif``. We checked that path once on the workload itself. The main bench's
+``test=workload`` ran on the 1.125 GHz netlist model with a two-line top around it that dumps SAIF from time zero
+(a file in ``build/power/crosscheck``, not committed), passed with the same figures as sign-off's run (941 per
+mille, 5,543 cycles, 4,928 ns), and the power run and breakdown were then run on that SAIF::
+
+    build/power/crosscheck/obj/bench +verilator+seed+1 +verilator+rand+reset+2 +test=workload +period_ns=0.889
+    ACTIVITY=build/power/crosscheck/workload.saif SAIF_SCOPE=power_workload_top/bench/dut OUT=build/power/crosscheck \
+        ... openroad -no_init -exit flow/power_breakdown.tcl
+    scripts/power_breakdown.py ... --power build/power/crosscheck --tolerance-pct 100
+
+.. list-table:: The workload by both activity paths, 1.125 GHz (mW)
+   :header-rows: 1
+
+   * - group
+     - sign-off's activity (``build/power/flow/workload.json``)
+     - SAIF path (``build/power/crosscheck/workload.json``)
+   * - clock buffers, inverters and gates
+     - 5.737
+     - 5.737
+   * - register clock pins
+     - 7.110
+     - 7.102
+   * - registers, other than clock pins
+     - 3.548
+     - 3.542
+   * - combinational
+     - 7.248
+     - 7.320
+   * - macros
+     - 29.591
+     - 29.595
+   * - total
+     - 53.233
+     - 53.296 (+0.12%)
+
+The clock network and registers agree within 0.01 mW. The combinational group reads 1% higher on the SAIF path.
+We did not trace the cause: the two paths differ in their register models, their random start state and the way
+each counts a change. The idle and lookup-only figures may therefore read up to about 1% high in their logic.
+
 What was left out
 -----------------
 
 - Revision C was not simulated idle or lookup-only. Its workload figures are 4 uW and 3 uW above revision A's, from
   its 46 and 45 added cells, which the other runs would hardly move.
-- The SAIF path (our bench, our register models, ``read_saif``) was not run on ``test=workload`` to compare with
-  sign-off's counted activity, which would have needed a third netlist model. The idle and lookup-only figures
-  therefore rest on a path checked only by the benches' own checks and by full annotation.
 - The slack run times ``func`` at SS from the SDC. Its worst path is the ``req_ready`` output with the SDC's
   450 ps output delay (-181.5 ps), which sign-off times by its own port budget. Cells on that path count as without
   slack, which errs toward a smaller saving.
