@@ -46,7 +46,7 @@ power-on clear with ``CTRL.enable`` set, no request and the APB bus idle; and 4,
 learns have drained, half of learned keys (each must hit) and half of fresh keys (each must miss). Both runs pass
 their checks, and the stream is accepted at 1000 per mille. The first lookup run missed 593 of about 2,000 hits: the
 kit's register models update in the time step where a gated clock rises, so registers behind a clock gate took
-their neighbours' new values. Our own models (``models/asap7_registers.sv``, updating at the end of the time step)
+their neighbours' new values. Our own models (``tb/asap7_registers.sv``, updating at the end of the time step)
 fixed it, and cut the model's build from 1,065 s to 460 s.
 
 Commands::

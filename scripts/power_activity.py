@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gate_netlist  # noqa: E402
 
 BENCH = gate_netlist.PROJECT / "tb" / "montbard_ft_power_tb.sv"
-REGISTER_MODELS = [gate_netlist.PROJECT / "models" / "asap7_registers.sv",
+REGISTER_MODELS = [gate_netlist.PROJECT / "tb" / "asap7_registers.sv",
                    gate_netlist.PROJECT / "models" / "ICGx1_ASAP7_75t_R.sv"]
 BENCH_TOP = "montbard_ft_power_tb"
 NET_LINE = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
