@@ -60,7 +60,9 @@ with the power reports, ``workload.json``, ``idle.json`` and ``lookups.json`` wi
 threads, and the idle and lookup runs (three simulations each: the check and the two ends of the window) under a
 minute; each power run 4 to 5 minutes on one thread, of which about 2 minutes are the clock pin report; each timing
 run under 2 minutes; the eight power runs, four timing runs and the summaries 13 minutes with ``-j4`` once the
-models were built.
+models were built. A second ``make power-baseline`` into an empty output folder, at the commit that moved the
+register models into ``tb/``, gave the same eight summaries and ``tables.rst`` byte for byte (17 minutes for the two
+models and their runs with ``-j2`` beside other work on the machine, then 14 minutes with ``-j4``).
 
 Totals against sign-off
 -----------------------
