@@ -869,3 +869,22 @@ Found in closure and hand-off
        adders of both cones now group as in the layout, base netlists are unchanged, and sign-off decides every
        register of both grades' revision C.
      - runs record Revision synthesis and sign-off equivalence; sign-off ``equiv`` and fault ``eco_counter_left``
+   * - L14
+     - In simulation of the final netlist with the kit's register models, a register behind a clock gate updates in
+       the time step where its gated clock rises and can take a neighbour's new value. The power bench's first
+       lookup run lost 593 of about 2,000 hits that way. The netlist is not at fault, and sign-off's ``gatesim``
+       uses its own cell models.
+     - low
+     - The power bench compiles its own register models (``tb/asap7_registers.sv``), which update at the end of the
+       time step. Any later gate-level bench of the project must do the same.
+     - runs record Power baseline; ``make power-baseline`` (idle and lookup runs check every response)
+   * - L15
+     - The power baseline finds the clock network at 24% of the workload's power and 8.84 mW of the 41.08 mW idle
+       figure at 1.125 GHz. 3,111 of 12,702 registers are clocked in every cycle, the S0 and hash key groups stay
+       enabled whenever ``req_ready`` is high, and 2,762 registers are clocked in at least 90% of cycles while their
+       output changes in at most 2%.
+     - low
+     - None in this release, which changes no layout. The runs record lists the recovery measures with their
+       estimated savings and risks, led by macro clock gating (an estimate on the typical-only model) and gating
+       of the holding register groups.
+     - runs record Power baseline

@@ -81,3 +81,12 @@ input again as a ``[[fault]]`` in every release run.
      - the counter at and below saturation, with clearing reads, ``counter_clear`` and reset
      - a copy of revision C's counter that restarts at 0 (``UNIT FAIL`` on the first clearing read with an
        increment)
+   * - ``make mutant-proofs`` (``tests/cases/*.sby``)
+     - mutant survivors equivalent to the RTL, each miter proved by ABC's pdr
+     - a task of each file with another bit stuck, a shorter reset or the clock-gate force set, which must fail
+   * - ``scripts/register_cone.py``
+     - reports a register's cone (cells, depth, start points, full adders grouped alike) across netlists
+     - a register name that no netlist holds
+   * - ``make power-baseline`` (``flow/power_breakdown.tcl``, ``scripts/power_breakdown.py``)
+     - each design's power by group, unit and Vt, with its total within 0.5% of sign-off's ``power_mw``
+     - a missing SPEF, an activity file cut to half its lines, the other grade's sign-off report

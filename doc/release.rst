@@ -1,9 +1,10 @@
 Release notes
 =============
 
-Release 1.5 is commit ad35191. It holds five designs of montbard_ft: revision A of each grade, built from the RTL, revision B of the
-1.125 GHz grade, and revision C of each grade, which adds clearing reads of the counters by a functional ECO. All
-are built by ``make`` from one checkout and signed off by ``make signoff`` (runs record Revision C).
+Release 1.5.1 is commit 2cd7c99. It holds the five designs of release 1.5, with the same final DEFs: revision
+A of each grade, built from the RTL, revision B of the 1.125 GHz grade, and revision C of each grade, which adds
+clearing reads of the counters by a functional ECO. All are built by ``make`` from one checkout and signed off by
+``make signoff``.
 
 .. list-table:: Designs
    :header-rows: 1
@@ -49,9 +50,9 @@ are built by ``make`` from one checkout and signed off by ``make signoff`` (runs
 Release sign-off
 ----------------
 
-``make signoff`` in a clean clone of commit ad35191, with the lock beside it, took 132 minutes. It built all five
-designs, with the same final DEFs as the recorded builds, and ran the whole sign-off of each with ``--release`` and
-the project's final checks on each.
+``make signoff`` in a clean clone of commit 2cd7c99, with the lock beside it, took 144 minutes. It built all
+five designs, with the same final DEFs as release 1.5, and ran the whole sign-off of each with ``--release`` and the
+project's final checks on each.
 
 .. list-table::
    :header-rows: 1
@@ -59,31 +60,37 @@ the project's final checks on each.
    * - configuration
      - verdict
      - faults
+     - mutants (default draw)
      - record
    * - ``montbard_ft``
      - SIGNOFF PASS, 31 checks
      - 22 of 22
+     - 27 of 30, 20 of 20
      - 23 of 23 within 2%
    * - ``montbard_ft-revb``
      - SIGNOFF PASS, 32 checks
      - 1 of 1
+     - 27 of 30, 20 of 20
      - held
    * - ``montbard_ft-revc``
      - SIGNOFF PASS, 32 checks
      - 2 of 2
+     - 28 of 30, 20 of 20
      - held
    * - ``montbard_ft_1250mhz``
      - SIGNOFF PASS, 31 checks
      - 18 of 18
+     - 27 of 30, 20 of 20
      - held
    * - ``montbard_ft_1250mhz-revc``
-     - SIGNOFF FAIL: 31 checks passed, ``equiv`` failed on its pending item (two window registers undecided, a
-       tool limit; the project's proof stands in), which a release run does not allow open
+     - SIGNOFF PASS, 32 checks
      - 2 of 2
+     - 28 of 30, 20 of 20
      - held
 
 The project's final checks (shift exception, scan, TAP and BIST, reset, floorplan or final targets, views' SDC,
-timing models and, for revision A of both grades, the idle-pin check) passed on all five.
+timing models and, for revision A of both grades, the idle-pin check) passed on all five. Coverage is 99.19% of
+lines and 98.83% of branches on the released RTL and 99.19% and 98.84% on revision C's.
 
 Views
 -----
@@ -126,8 +133,21 @@ the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
      - ``doc/id_cells.rst``, the same places in all five
      - yes, written by the floorplan script
 
-Changes from release 1.4
+Changes from release 1.5
 ------------------------
+
+No RTL, constraint or layout changed, and every final DEF equals release 1.5's.
+
+- A revision's synthesis builds its operators from the choices of the grade's own synthesis (runs record Revision
+  synthesis and sign-off equivalence). The patched syntheses of both revisions C change, and sign-off's ``equiv``
+  now decides the 1.25 GHz grade's revision C, whose pending row is removed. The base netlists are byte-identical.
+- The testbench gains tests for the survivors of two more mutant draws, and ``make mutant-proofs`` proves two
+  survivors equivalent (runs record Mutant draws). CI runs the proofs.
+- ``make power-baseline`` measures the power of every design by group, unit and Vt, idle and with a lookup stream,
+  on a power bench of its own (runs record Power baseline). It changes nothing.
+
+Release 1.5: changes from release 1.4
+-------------------------------------
 
 - Revision C of both grades: clearing reads of the seven counters at 0x0C0 to 0x0D8 (Interface of revision C,
   section Counters), IDCODE version 3, made by a functional ECO of 46 cells (1.125 GHz) and 45 cells (1.25 GHz)
@@ -156,7 +176,10 @@ Release 1.4: changes from release 1.3
 Earlier releases
 ----------------
 
-Release 1.4 was commit 1393425: ``make signoff`` in a clean clone ended SIGNOFF PASS for ``montbard_ft`` (31
+Release 1.5 was commit ad35191: ``make signoff`` in a clean clone ended SIGNOFF PASS for ``montbard_ft`` (31 checks,
+22 of 22 faults, record 23 of 23), ``montbard_ft-revb`` (32 checks), ``montbard_ft-revc`` (32 checks) and
+``montbard_ft_1250mhz`` (31 checks), with the project's final checks passed on all five, in 132 minutes.
+``montbard_ft_1250mhz-revc`` failed only ``equiv``, then a pending tool item. Release 1.4 was commit 1393425: ``make signoff`` in a clean clone ended SIGNOFF PASS for ``montbard_ft`` (31
 checks, 20 of 20 faults, record 23 of 23 within 2%), ``montbard_ft-revb`` (32 checks) and ``montbard_ft_1250mhz``
 (31 checks, 18 of 18 faults), with the project's final checks passed on all three, in 89 minutes. Releases 1.3,
 1.2, 1.1 and 1.0 were the layouts of commits e76c512, 2000543, d19bc9a and f68fc62, signed off by the release
@@ -183,13 +206,18 @@ Make targets
        an IDCODE of a chip's own
    * - ``make revision-equivalence REVISION=c``
      - the project's proof of a revision's final netlist against its patched RTL, in two steps
+   * - ``make mutant-proofs``
+     - the proofs that mutant survivors are equivalent, each with a task that must fail
+   * - ``make power-baseline``
+     - the power of every design's final netlist by group, unit and Vt, at the workload, idle and with a lookup
+       stream, into ``build/power``
    * - ``make counter-unit REVISION=c``
      - the unit bench of revision C's counter, at and below saturation
    * - ``make ci``
      - the CI steps (also ``.ci/run``): the quick sign-off groups (lock, design, bench, coverage, mutants) of
        revisions A and C, the counter unit bench, the flow through placement with its checks, the early sign-off,
-       the equivalence proof, the idle-pin check, and the 1.25 GHz grade's lock and design groups, placement and
-       placement checks
+       the equivalence proof, the idle-pin check, the mutant proofs, and the 1.25 GHz grade's lock and design groups,
+       placement and placement checks
    * - ``make signoff``
      - the release sign-off of all five designs (the configurations under Designs) and the project's final checks
        on each
@@ -220,7 +248,8 @@ Repository
    * - ``models/``
      - simulation models of the SRAM macro, the clock gate and the tie cells
    * - ``tb/``
-     - the self-checking top-level testbench, its four-state wrapper for the idle-pin check
+     - the self-checking top-level testbench, its four-state wrapper for the idle-pin check, and the power bench of
+       the final netlist with its register models
    * - ``model/``
      - the Python reference model and the Murphi protocol models
    * - ``constraints/``
@@ -234,7 +263,7 @@ Repository
      - the project's own checks
    * - ``signoff/``
      - the sign-off configurations of the five designs, their shared settings, the specification's limits, the
-       faults that sign-off plants and the pending list
+       faults that sign-off plants
    * - ``eco/``
      - the patch of each revision to the RTL, testbench and documents
    * - ``views/``
@@ -246,4 +275,4 @@ Repository
    * - ``runs/``
      - the table of runs and a record of each run that decided something
    * - ``tests/``
-     - the reference model's tests, bad inputs of the project's checks, and the faults' patches
+     - the reference model's tests, bad inputs of the project's checks, the faults' patches and the mutant proofs
