@@ -81,7 +81,10 @@ Closed:
   19 minutes, run beside the release sign-off at a lower priority. It runs the quick sign-off groups of revisions A
   and C, the counter's unit bench, the flow through placement with its checks, the early sign-off, the equivalence
   proof, the idle-pin check, the mutant proofs and the 1.25 GHz grade's lock, design and placement checks. The
-  views, the final checks and the revisions' layouts run in `make signoff`, on every design.  Open and known limits:
+  views, the final checks and the revisions' layouts run in `make signoff`, on every design.
+
+Open and known limits:
+
 - Sign-off's `rtl` check rests 5 of 39,420 compare points (the window's `used` count) on random cycles, not on a
   proof. The project's equivalence proof and sign-off's `equiv` prove them.
 - Seven survivors of the second and third mutant draws are argued equivalent without a full proof: two clock-gate
