@@ -2350,11 +2350,156 @@ module montbard_ft_tb;
     end
     wait_drain(100000);
     walker_response_in_stream_case(base);
+    seed_change_behind_walk_case();
     wait_quiet("walker");
     check_counters("walker");
     check_chain_free("walker");
     $display("note: %0d walker responses, %0d learns placed after a walk", walker_responses,
              walker_learn_placements);
+  endtask
+
+  // Seeds may be written while CTRL.enable is 0 with walks still in flight, so a request accepted after the write
+  // can find its sub-table 0 bucket without a chain while an older request of its key still waits for the walker.
+  // It must still wait behind that request. Request A of a key takes window entry n behind n walks, and the seeds
+  // change during its walk. A lookup of the key is then accepted while A, a learn, walks, and in each cycle that can
+  // meet A's replay, from 13 to 8 cycles before A's response. Last, A is a lookup that misses, and a lookup, a learn
+  // and a lookup of the key follow during its walk, so that the walker takes requests whose chain head is not valid.
+  task automatic seed_change_behind_walk_case();
+    key_t long_base;
+    key_t short_base;
+    key_t members [$];
+    int latency;
+    watchdog_ns = watchdog_ns + 700000.0;
+    long_base = fresh_base();
+    fill_buckets(long_base, members);
+    grow_chain(long_base, 90, members);
+    short_base = fresh_base();
+    fill_buckets(short_base, members);
+    grow_chain(short_base, 1, members);
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      latency = 0;
+      seed_change_trial(long_base, short_base, entry, -1, latency);
+      for (int lead = 13; lead >= 8; lead--) begin
+        seed_change_trial(long_base, short_base, entry, lead, latency);
+      end
+      seed_change_trial(long_base, short_base, entry, -2, latency);
+    end
+    set_ctrl(1'b0, 1'b0);
+    wait_quiet("seed change behind a walk");
+    table_clear();
+    set_ctrl(1'b1, 1'b0);
+  endtask
+
+  // With lead at -1, A is a learn, the lookup is sent 20 cycles after the walks ahead of A are answered, and A's
+  // latency is recorded. With lead at -2, A is a lookup and three requests follow at the same time. Otherwise the
+  // lookup is accepted that many cycles before A's response, which must come at the recorded latency.
+  task automatic seed_change_trial(input key_t long_base, input key_t short_base, input int entry, input int lead,
+                                   inout int latency);
+    key_t key;
+    logic [127:0] old_seed;
+    logic [127:0] new_seed;
+    bit usable;
+    int ahead [$];
+    int ids [$];
+    int first_id;
+    int id;
+    longint first_edge;
+    longint last_edge;
+    longint target;
+    string what;
+    if (lead == -2) begin
+      what = $sformatf("requests after a seed change, during the walk of a lookup of their key in entry %0d", entry);
+    end else if (lead < 0) begin
+      what = $sformatf("lookup after a seed change, during the walk of a learn of its key in entry %0d", entry);
+    end else begin
+      what = $sformatf("lookup after a seed change, %0d cycles before the response of a learn of its key in entry %0d",
+                       lead, entry);
+    end
+    wait_quiet("seed change behind a walk");
+
+    // walks ahead, the first long enough to cover the seed write
+    ahead = {};
+    for (int i = 0; i < entry; i++) begin
+      send((i == 0) ? sibling_key(long_base, 1'b0) : sibling_key(short_base, 1'b0), 1'b0, id);
+      ahead.push_back(id);
+    end
+    key = sibling_key(long_base, 1'b0);
+    send(key, lead != -2, first_id);
+    first_edge = cycle;
+
+    // new seed 0, leaving the key's new sub-table 0 bucket without a chain
+    set_ctrl(1'b0, 1'b0);
+    old_seed = model_seed[0];
+    do begin
+      new_seed = old_seed;
+      new_seed[31:0] = $urandom();
+      model_set_seed(0, new_seed);
+      usable = !model_head_valid(key) && bucket_load(key, 0) < 2;
+    end while (!usable);
+    write_ok(ADDR_SEED, new_seed[31:0]);
+    set_ctrl(1'b1, 1'b0);
+
+    // requests of the same key
+    if (lead < 0) begin
+      foreach (ahead[i]) begin
+        while (!result_outcome.exists(ahead[i])) begin
+          @(negedge clk);
+        end
+      end
+      idle(20);
+    end else begin
+      target = first_edge + latency - lead;
+      if (cycle >= target) begin
+        fail($sformatf("%s: the seed write ended after cycle %0d", what, target));
+      end
+      while (cycle < target - 1) begin
+        @(negedge clk);
+      end
+    end
+    ids = {};
+    for (int i = 0; i < ((lead == -2) ? 3 : 1); i++) begin
+      send(key, i == 1, id);
+      ids.push_back(id);
+    end
+    last_edge = cycle;
+    wait_drain(20000);
+
+    // seed 0 back
+    set_ctrl(1'b0, 1'b0);
+    write_ok(ADDR_SEED, old_seed[31:0]);
+    model_set_seed(0, old_seed);
+    set_ctrl(1'b1, 1'b0);
+
+    if (lead == -2) begin
+      expect_outcome(first_id, 1'b0, 1'b0, 1'b0, "lookup that walks across a seed change");
+      expect_outcome(ids[0], 1'b0, 1'b0, 1'b0, what);
+      expect_outcome(ids[1], 1'b0, 1'b1, 1'b0, what);
+      expect_outcome(ids[2], 1'b1, 1'b0, 1'b0, what);
+      if (index_of(ids[2]) !== index_of(ids[1])) begin
+        fail($sformatf("%s: hit at %h, the learn reported %h", what, index_of(ids[2]), index_of(ids[1])));
+      end
+    end else begin
+      expect_outcome(first_id, 1'b0, 1'b1, 1'b0, "learn that walks across a seed change");
+      expect_outcome(ids[0], 1'b1, 1'b0, 1'b0, what);
+      if (index_of(ids[0]) !== index_of(first_id)) begin
+        fail($sformatf("%s: hit at %h, the learn reported %h", what, index_of(ids[0]), index_of(first_id)));
+      end
+    end
+    if (!result_latency.exists(first_id)) begin
+      return;
+    end
+    if (lead < 0) begin
+      if (first_edge + result_latency[first_id] - last_edge < 30) begin
+        fail($sformatf("%s: accepted only %0d cycles before the walk's response", what,
+                       first_edge + result_latency[first_id] - last_edge));
+      end
+      if (lead == -1) begin
+        latency = int'(result_latency[first_id]);
+      end
+    end else if (result_latency[first_id] != latency || last_edge != target) begin
+      fail($sformatf("%s: learn answered after %0d cycles, not %0d, or lookup accepted at %0d, not %0d", what,
+                     result_latency[first_id], latency, last_edge, target));
+    end
   endtask
 
   // A walker response that meets a stream of responses at full rate asks for a bubble after 3 cycles, which
