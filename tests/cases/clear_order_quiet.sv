@@ -132,11 +132,24 @@ module clear_order_quiet
   );
 
   // NO READ AFTER A CLEAR WRITE
+  // The functional enables of the clock gates of the nine read registers, the only registers of the pipeline
+  // that load a macro output. The force reaches them through the test enable, which is not covered here.
   logic apart;
   logic apart_q;
+  logic read_enable;
 
   assign apart = 3'(u_maint.state) == 3'd1 || !init_done
               || (maint_sel && maint_we == 9'h1ff && !bist_pattern_en);
+
+  assign read_enable = u_pipeline.u_way0.u_icg.enable
+                    || u_pipeline.g_way[1].u_way.u_icg.enable
+                    || u_pipeline.g_way[2].u_way.u_icg.enable
+                    || u_pipeline.g_way[3].u_way.u_icg.enable
+                    || u_pipeline.g_way[4].u_way.u_icg.enable
+                    || u_pipeline.g_way[5].u_way.u_icg.enable
+                    || u_pipeline.g_way[6].u_way.u_icg.enable
+                    || u_pipeline.g_way[7].u_way.u_icg.enable
+                    || u_pipeline.u_walker.u_read_icg.enable;
 
   always_ff @(posedge clk) begin
     apart_q <= apart;
@@ -144,7 +157,7 @@ module clear_order_quiet
 
   always_comb begin
     if (started && apart_q) begin
-      assert (!u_pipeline.s2_valid && 3'(u_pipeline.u_walker.state) != 3'd3);
+      assert (!read_enable);
     end
   end
 
