@@ -96,14 +96,19 @@ counter-unit: revision-source
 MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare request_sync_mutant window_location_mutant \
 	clear_order_mutant clear_order_quiet walk_take_lemma
 
+# The files run side by side, since each engine takes one thread.
+MUTANT_PROOF_JOBS ?= 8
+
 mutant-proofs:
 	rm -rf $(BUILD)/mutant_proofs
 	mkdir -p $(BUILD)/mutant_proofs
-	for proof in $(MUTANT_PROOFS); do \
-		sby -f tests/cases/$$proof.sby --prefix $(BUILD)/mutant_proofs/$$proof > $(BUILD)/mutant_proofs/$$proof.log 2>&1 \
-			|| { tail -20 $(BUILD)/mutant_proofs/$$proof.log; exit 1; }; \
-		grep -h 'DONE' $(BUILD)/mutant_proofs/$$proof.log; \
-	done
+	$(MAKE) --no-print-directory -j $(MUTANT_PROOF_JOBS) $(MUTANT_PROOFS:%=$(BUILD)/mutant_proofs/%.passed)
+
+$(BUILD)/mutant_proofs/%.passed: tests/cases/%.sby
+	sby -f $< --prefix $(BUILD)/mutant_proofs/$* > $(BUILD)/mutant_proofs/$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/mutant_proofs/$*.log; exit 1; }
+	grep -h 'DONE' $(BUILD)/mutant_proofs/$*.log
+	touch $@
 
 # FLOORPLAN AND SCAN TARGETS
 LEF_DIR = $(PLATFORM_DIR)/lef
