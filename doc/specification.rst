@@ -35,8 +35,11 @@ Each hash unit is a Toeplitz hash of the 104-bit key with its own 128-bit seed S
 
 Each output bit is an AND-XOR tree of 104 inputs, seven levels of two-input XOR. The key fans out to 32 trees, so the
 S0 key register is copied once per hash unit when the path binds. The seeds are registers of the core domain, written
-over APB only while ``CTRL.enable`` is 0, so they are static while requests flow and need no pipeline alignment. The
-reset seeds and a worked example are in the Interface, section Key and hash.
+over APB only while ``CTRL.enable`` is 0. Walks accepted before the write can still be in flight, however, and a
+walk's replay re-enters S0 and is hashed again with the new seeds. A request accepted after the write can therefore
+find its bucket without a chain while an older request of its key still waits for the walker, and it still waits
+behind that request (bench ``walker`` run). The reset seeds and a worked example are in the Interface, section Key and
+hash.
 
 Entry and index formats
 -----------------------
