@@ -120,10 +120,10 @@ index a6abba3..bd0aad1 100644
     * - TAP
       - no effect on the controller; the core copies of the SCAN_CTRL bits are cleared
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d4b7d41..869be0f 100644
+index 07e90a9..1bc7fb6 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -301,6 +301,45 @@ Seven 32-bit saturating counters (lookups, hits, learns, spills, full responses,
+@@ -304,6 +304,45 @@ Seven 32-bit saturating counters (lookups, hits, learns, spills, full responses,
  one-cycle pulses from the pipeline, which may come in consecutive cycles. They are cleared by the core reset and by
  ``CTRL.counter_clear``, and a table clear keeps them.
  
@@ -169,7 +169,7 @@ index d4b7d41..869be0f 100644
  Clocks
  ------
  
-@@ -459,8 +498,8 @@ because the block is delivered hardened and a chip that places its GDS cannot se
+@@ -462,8 +501,8 @@ because the block is delivered hardened and a chip that places its GDS cannot se
  
  Each of these 15 bits comes from its own pair of kit tie cells, ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``,
  in a wrapper ``ft_id_bit``. The bit's net sits on the cell that gives its value, and the other cell's output is left
@@ -180,7 +180,7 @@ index d4b7d41..869be0f 100644
  cells of every pair (dont_touch), and the capture logic is the only load of a bit's net. No other constant shares
  these nets, since synthesis cannot see through the cells.
  
-@@ -749,6 +788,14 @@ that RTL, gate simulation of the revision's netlist, and the TAP check of its ne
+@@ -752,6 +791,14 @@ that RTL, gate simulation of the revision's netlist, and the TAP check of its ne
  description all read the new IDCODE. A revision B database with one bit left on its old cell is a fault that its
  sign-off must catch.
  
@@ -439,7 +439,7 @@ index 0000000..a43f823
 +
 +endmodule
 diff --git a/tb/montbard_ft_tb.sv b/tb/montbard_ft_tb.sv
-index 32c39a5..4f3ccb4 100644
+index d9adbf6..d1829c1 100644
 --- a/tb/montbard_ft_tb.sv
 +++ b/tb/montbard_ft_tb.sv
 @@ -43,7 +43,7 @@ module montbard_ft_tb;
@@ -531,7 +531,7 @@ index 32c39a5..4f3ccb4 100644
      end
    endtask
  
-@@ -2560,7 +2575,8 @@ module montbard_ft_tb;
+@@ -2705,7 +2720,8 @@ module montbard_ft_tb;
      wait_quiet("counters");
      check_idle("after traffic, enable 1");
      check_counters("counters");
@@ -541,7 +541,7 @@ index 32c39a5..4f3ccb4 100644
      write_ok(ADDR_CTRL, 32'h9);
      model_clear_counters();
      expect_read(ADDR_CTRL, 32'h1, 32'hffff_ffff, "CTRL after counter_clear");
-@@ -2781,32 +2797,100 @@ module montbard_ft_tb;
+@@ -2926,32 +2942,100 @@ module montbard_ft_tb;
      end
    endtask
  
@@ -653,7 +653,7 @@ index 32c39a5..4f3ccb4 100644
    endtask
  
    // In a stream with one request in flight, each new request is in S0 alone for one cycle, while S1 to S6 are
-@@ -4155,6 +4239,9 @@ module montbard_ft_tb;
+@@ -4300,6 +4384,9 @@ module montbard_ft_tb;
        end
      end
  
@@ -663,7 +663,7 @@ index 32c39a5..4f3ccb4 100644
      // traffic still correct at the end
      set_ctrl(1'b1, 1'b0);
      background_keys = {};
-@@ -4169,6 +4256,125 @@ module montbard_ft_tb;
+@@ -4314,6 +4401,125 @@ module montbard_ft_tb;
      check_chain_free("resets end");
    endtask
  
@@ -789,7 +789,7 @@ index 32c39a5..4f3ccb4 100644
    // TEST: RANDOM
    task automatic test_random();
      key_t classes [$];
-@@ -4217,10 +4423,193 @@ module montbard_ft_tb;
+@@ -4362,10 +4568,193 @@ module montbard_ft_tb;
      wait_quiet("random end");
      check_counters("random end");
      check_chain_free("random end");
