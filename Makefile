@@ -94,10 +94,7 @@ counter-unit: revision-source
 # Each proof is a miter of RTL against its mutant copy, run by the engine its file names. Tasks that expect a
 # failure (a wrong mutant, a shorter reset, the clock-gate force set) must fail, and sby then exits with 0.
 MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare request_sync_mutant window_location_mutant \
-	clear_order_mutant clear_order_quiet walk_take_lemma
-
-# The files run side by side, since each engine takes one thread.
-MUTANT_PROOF_JOBS ?= 8
+	clear_order_mutant clear_order_quiet walk_take_lemma walker_read_force
 
 mutant-proofs:
 	rm -rf $(BUILD)/mutant_proofs
