@@ -253,7 +253,8 @@ Latency and order
 A request accepted at edge n that the pipeline resolves has ``rsp_valid`` high at edge n+7, exactly. These are
 
 - a hit in the main table, or on a learn of the same key that is placed but perhaps not yet written;
-- a miss whose chain is empty (the chain head of its sub-table 0 bucket is not valid);
+- a miss whose chain is empty (the chain head of its sub-table 0 bucket is not valid), unless an earlier request of
+  its key still waits for the walker (section Requests that meet), which can happen after a seed change;
 - a learn that is placed in the main table or spilled to the chain bank without a walk;
 - a learn that finds no free place, when its chain is empty.
 
