@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a6abba3..bd0aad1 100644
+index e45be21..ac55c9b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -391,6 +391,10 @@ not. Where the order of two responses is free, the table says so.
+@@ -392,6 +392,10 @@ not. Where the order of two responses is free, the table says so.
         after changing seeds.
     * - counter increment and ``CTRL.counter_clear`` in the same cycle
       - The counter reads 0 or 1 afterwards; either is correct.
@@ -13,7 +13,7 @@ index a6abba3..bd0aad1 100644
  
  APB
  ---
-@@ -409,7 +413,7 @@ every transfer still returns its own data, only later.
+@@ -410,7 +414,7 @@ every transfer still returns its own data, only later.
  A transfer ends with ``apb_pslverr`` high, and changes no register but ``ENTRY_CMD.error``, when
  
  - its address is not in the map below;
@@ -22,7 +22,7 @@ index a6abba3..bd0aad1 100644
  - it writes a seed while ``CTRL.enable`` is 1;
  - it writes ``ENTRY_SEL``, ``ENTRY_DATA0`` to ``ENTRY_DATA3`` or ``ENTRY_CMD`` while ``STATUS.entry_busy`` is 1;
  - it writes ``ENTRY_CMD`` with a value other than 1 or 2;
-@@ -425,7 +429,7 @@ Register map
+@@ -426,7 +430,7 @@ Register map
  ~~~~~~~~~~~~
  
  All registers are in the core domain and take their reset values from the core reset. Bits not listed read 0 and
@@ -31,7 +31,7 @@ index a6abba3..bd0aad1 100644
  
  .. list-table::
     :header-rows: 1
-@@ -479,6 +483,34 @@ ignore writes.
+@@ -480,6 +484,34 @@ ignore writes.
       - CNT_WINDOW_STALLS
       - RO
       - cycles with ``req_ready`` low because of the window reservation (0)
@@ -66,7 +66,7 @@ index a6abba3..bd0aad1 100644
     * - 0x100
       - ENTRY_SEL
       - RW
-@@ -502,9 +534,32 @@ ignore writes.
+@@ -503,9 +535,32 @@ ignore writes.
       - [0] done (0), kept until the next start or core reset; [1] running (0); [2] pass, done with no fail bit (0);
         [24:16] fail, bit 2t+w for sub-table t way w and bit 8 for the chain bank (0)
  
@@ -99,7 +99,7 @@ index a6abba3..bd0aad1 100644
  Rows and indirect access
  ~~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -544,8 +599,8 @@ while it is low. Test-Logic-Reset selects IDCODE.
+@@ -545,8 +600,8 @@ while it is low. Test-Logic-Reset selects IDCODE.
     * - ``4'b0001``
       - IDCODE
       - 32 bits, ``{version[3:0], 16'h4d46, manufacturer[10:0], 1'b1}``. Version and manufacturer are programmable
@@ -110,7 +110,7 @@ index a6abba3..bd0aad1 100644
     * - ``4'b1000``
       - BIST_CTRL
       - 12 bits, below
-@@ -672,7 +727,7 @@ The Specification, section Resets, derives these lengths.
+@@ -673,7 +728,7 @@ The Specification, section Resets, derives these lengths.
         ``apb_pslverr`` until the APB side has seen the core reset end.
       - The transfer in progress is abandoned and ``apb_pready`` stays low while the APB side is in reset. A command
         already passed to the core completes there exactly once and its answer is dropped; a new transfer waits for
