@@ -18,7 +18,7 @@ module force_idle_miter
 );
 
   // RESET
-  // The core reset is modelled for the first four edges, from an arbitrary state of each copy.
+  // The core reset is modelled for the first four edges, from zeros.
   logic [2:0] edges = 3'd0;
   logic rst;
 
