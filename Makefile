@@ -95,7 +95,7 @@ counter-unit: revision-source
 # failure (a wrong mutant, a shorter reset, the clock-gate force set) must fail, and sby then exits with 0.
 MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare request_sync_mutant window_location_mutant \
 	clear_order_mutant clear_order_quiet walk_take_lemma walker_read_force func_ce_mutant resolve_force force_ports force_walker \
-	force_idle
+	force_idle walk_window_bound
 
 # The files run side by side, since each engine takes one thread.
 MUTANT_PROOF_JOBS ?= 8
