@@ -91,8 +91,10 @@ counter-unit: revision-source
 		grep -qx 'UNIT PASS' $(REVISION_BUILD)/counter_unit/run.log && ! grep -q -E 'UNIT FAIL|%Error' $(REVISION_BUILD)/counter_unit/run.log
 
 # MUTANT PROOFS
-# Each proof is a miter of RTL against its mutant copy, run by the engine its file names. Tasks that expect a
-# failure (a wrong mutant, a shorter reset, the clock-gate force set) must fail, and sby then exits with 0.
+# Each file proves a mutant equivalent to the RTL, or one piece of such a proof, by the engine it names. Tasks that
+# expect a failure (a wrong mutant, a dropped assumption, a shorter reset) must fail, and sby then exits with 0.
+# window_force, window_unknown, window_reservation, walk_queue_lemma and walk_take_window are undecided and stay
+# out of the list.
 MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare request_sync_mutant window_location_mutant \
 	clear_order_mutant clear_order_quiet walk_take_lemma walker_read_force func_ce_mutant resolve_force force_ports force_walker \
 	force_idle walk_window_bound
