@@ -611,15 +611,18 @@ Found by the models and the testbench
        only.
      - low
      - None: no output can change, so no test can catch it. The mutant check proves it equivalent on revision C's
-       RTL in both grades; on the released RTL its proof still ends at the check's time limit, so it counts as a
-       survivor there (V7). A longer proof on the released RTL was tried on the check's own netlists of the mutant
-       and the design: register correspondence with 5,000 conflicts a step merged only 1,749 of 25,396 registers,
-       and ABC's pdr then ran for 2,200 s of CPU and stopped at frame 249 with neither a proof nor a
-       counterexample (runs record Mutant draws). The location reaches the head correction and the
-       chain write, which agree only under the invariant above (the two locations differ only while entry 21
-       waits without ``found``) together with the contents of the chain write queue, so we expect a proof to need
-       that invariant stated. It is not written yet.
-     - sign-off mutant check (survivor on the released RTL, proved on revision C's)
+       RTL in both grades, and on the released RTL its proof ends at the check's time limit, so sign-off counts it
+       as a survivor there (V7). ``tests/cases/window_location_mutant.sby`` proves it equivalent on the released RTL
+       with ABC's pdr (4 to 7 minutes). The window miter states the invariant as an assertion: entry 21's two
+       locations differ only while ``found[21]`` is 0 and the entry is neither PLACED nor WRITTEN (FREE included,
+       since a walk that ends without a find frees the entry with the stale location). It assumes two facts that
+       the file's ``lemmas`` task proves on the pipeline: a placement or spill carries one location on both buses,
+       and the chain write queue never holds a second slot. The same task proves that resolve and the walker read
+       the locations only under ``placed`` and ``walker_found``, and a yosys query shows that they are the only
+       readers. The miter without the facts, or with a wrong location, fails. The proof starts from zeros (runs
+       record Mutant survivors, second part).
+     - sign-off mutant check (survivor on the released RTL, proved on revision C's); ``make mutant-proofs``:
+       ``window_location_mutant.sby``
    * - M5
      - Mutant survivor of the 1.25 GHz grade in release 1.4: ``~s0_valid`` stuck at 1 in ``pipe_idle``
        (``rtl/ft_pipeline.sv``), so that idle ignores a request held in S0 alone. The ``apb`` test caught it at
@@ -645,24 +648,26 @@ Found by the models and the testbench
      - Mutants 0, 25 and 101 are caught by a test of the ``window`` run. The first spill of a bucket is allocated
        behind 0 to 24 waiting walks, so that it takes each window entry in turn. A lookup of its bucket follows three
        cycles later, before the new head is written, and must walk, and the window must then empty. Mutant 5 is
-       proved equivalent, since the pointer never passes 24 and the compare still matches position 23 alone. The
-       other four are argued equivalent but not proved. Mutant 11 clocks channel 0's key copy in every cycle while
-       the test enable is low, and only with a request in S2 while it is high. ABC's pdr shows that the copy and the
-       compares of macros 0 and 1 equal the design's whenever S3 holds a request, for every input sequence, and that
-       resolve's outputs ignore the compares while S3 is empty if the test enable is low. With the clock-gate force
-       set, S4 loads the compares in every cycle and resolve's allocation outputs can then differ from the first
-       cycle. The window's entry data take them under the force, so the rest of the argument is that the force is set
-       only while the block is idle (Specification, Clock gating) and that an entry's data are loaded at its
-       allocation before they are read. That part is not proved. Mutant 29 leaves a replaying entry out of
-       ``waiting``, but a request of its key still walks, because while any entry of a key waits, its bucket has a
-       valid corrected head. Mutant 93 keeps entry 12 in WAIT while it is walked, which only lets a placement of its
-       key mark it, and no such placement can be made while the walker holds that key. Mutant 97 reads one macro at
-       the S1 address in idle cycles, and the read register loads only after an issued read. With the clock-gate
-       force set it loads in every cycle, so this mutant meets the same open case as mutant 11, and no proof was
-       tried. The draw now scores 27 of 30 and 18 of 20 on both RTLs (table below).
-     - ``+test=window``; ``make mutant-proofs``: ``slot_queue_mutant.sby`` (ABC's pdr, 4 to 11 s),
-       ``channel_key_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, 2 to 4 s and 20 to 56 s, mutant 11 in
-       part); the second draw, run outside sign-off
+       proved equivalent, since the pointer never passes 24 and the compare still matches position 23 alone.
+       Mutant 29 was argued equivalent on the Specification's claim that seeds are static while requests flow, which
+       is not so (M8), and the ``walker`` run now catches it. Mutant 11 is proved equivalent while the clock-gate
+       force is low (``channel_key_mutant.sby`` with ``resolve_compare.sby``). With the force set, resolve, the
+       write ports, the walker and the response are proved to pass on only what a valid bit carries, and the window
+       is proved to hold no placed or waiting entry, but the window lemma that joins them is undecided in three forms, so that case
+       stays argued. Mutant 97 (98 on revision C) holds macro 6's chip enable high, which changes only the macro's
+       output after idle edges. ``func_ce_mutant.sby`` proves the read register and the indirect capture with the
+       force low, and with it set the mutant meets the same open case. Mutant 93 (94) keeps entry 12 in WAIT while
+       it is walked. ``walk_take_lemma.sby`` proves that no placement can mark entry 12 while the walker holds it,
+       so the marks agree, and that ``queued`` reaches only the marks is shown by a yosys query. The window
+       reservation is proved as well (``walk_window_bound.sby``), given that the walker takes only waiting entries,
+       but that walk queue lemma and the window miter of the design against the mutant are undecided, so the mutant
+       stays proved in part.
+       The draw scores 28 of 30 and 18 of 20 on both RTLs (runs record Mutant survivors, second part).
+     - ``+test=window``, ``+test=walker``; ``make mutant-proofs``: ``slot_queue_mutant.sby`` (mutant 5),
+       ``channel_key_mutant.sby``, ``resolve_compare.sby`` and ``func_ce_mutant.sby`` (mutants 11 and 97 with the
+       force low), ``resolve_force.sby``, ``force_ports.sby``, ``force_walker.sby``, ``walker_read_force.sby`` and
+       ``force_idle.sby`` (pieces of the force case), ``walk_take_lemma.sby`` and ``walk_window_bound.sby`` (mutant
+       93 in part); the second draw, run outside sign-off
    * - M7
      - A third draw (``--seed 3``) scored 24 of 30 on both RTLs, and 16 of 20 in control on the released RTL and 17
        of 20 on revision C's. Survivors: 4 (as M1, the read register of ``u_table1_way1``), 5 (bit 108 of the free
@@ -679,86 +684,100 @@ Found by the models and the testbench
        of its key that is placed in the main table (27). The ``window`` run deletes the key of the last placement by
        an indirect write and learns into its buckets again, for each way (30), and the spill test of M6 catches 28.
        The ``apb`` run writes ENTRY_DATA from word 3 down and reads all four back (104), and checks a clear at rows
-       0, 128, 192, 224, 240, 248, 252, 254 and 255. Mutant 94 is proved equivalent. The other three are argued
-       equivalent but not proved. Mutant 4 is mutant 11 of M6 for the read register of macro 3 (``u_table1_way1``),
-       which then loads the macro output in every cycle. The same two proofs hold for it (``way_read_mutant.sby``
-       with ``resolve_compare.sby``), and the same case of the clock-gate force stays open. Mutant 25 is mutant 29 of
-       M6 for a walking entry. Mutant 95 clears the 256 rows in another order over the same 256 cycles, since the
-       counter runs through each group of four rows in turn. Mutant 94 differs only if the APB request is high at the
-       last edge of a core reset. The APB side drops it within 3 ``apb_pclk`` cycles of seeing the reset, and a reset
+       0, 128, 192, 224, 240, 248, 252, 254 and 255. Mutant 94 is proved equivalent. It differs only if the APB
+       request is high at the last edge of a core reset. The APB side drops it within 3 ``apb_pclk`` cycles of seeing the reset, and a reset
        lasts at least 32 ``clk`` and 6 ``apb_pclk`` cycles. ABC's pdr proves every output of the reset synchronizer
        and both halves of the handshake equal to the design's under the Interface's clocks and reset length, which
        the proof assumes: 4 or 5 ``clk`` rises between two ``apb_pclk`` rises (``clk`` at 1.125 or 1.25 GHz,
        ``apb_pclk`` at 250 MHz, any phase), and ``rst_n`` low for at least 32 ``clk`` cycles. With a reset of 8
-       ``clk`` cycles, or with the second stage's reset lost as well, the same miter fails. The draw now scores 28 of
-       30 and 18 of 20 on both RTLs.
+       ``clk`` cycles, or with the second stage's reset lost as well, the same miter fails. Mutant 25 (a walking
+       entry dropped from ``waiting``) is caught by the seed change test of the ``walker`` run (M8). Mutant 4 is
+       mutant 11 of M6 for the read register of macro 3 (``u_table1_way1``), proved with the force low by
+       ``way_read_mutant.sby`` with ``resolve_compare.sby`` and argued with it set, as mutant 11. Mutant 95
+       inverts bit 1 of the clear's row counter, so the clear writes the 256 rows in another order over the same 256
+       cycles. ``clear_order_mutant.sby`` (k-induction) proves the maintenance engine's outputs, the table outside a
+       part-done clear and the macro outputs equal except after a clear cycle, and ``clear_order_quiet.sby`` (ABC's
+       pdr) that no read register is enabled then. That proves it with the force low. With the force set during a
+       clear, the way read registers load the old rows, which is the case of mutant 11 again. The draw now scores 29
+       of 30 and 18 of 20 on both RTLs.
      - ``+test=chain``, ``+test=walker``, ``+test=window``, ``+test=apb``; ``make mutant-proofs``:
-       ``way_read_mutant.sby`` and ``resolve_compare.sby`` (ABC's pdr, under 2 s and 20 to 56 s, mutant 4 in part),
-       ``request_sync_mutant.sby`` (ABC's pdr, 45 to 52 s, mutant 94); the third draw, run outside sign-off
+       ``way_read_mutant.sby`` and ``resolve_compare.sby`` (mutant 4 with the force low),
+       ``request_sync_mutant.sby`` (mutant 94), ``clear_order_mutant.sby`` and ``clear_order_quiet.sby`` (mutant 95
+       with the force low); the third draw, run outside sign-off
+   * - M8
+     - The Specification said that the seeds are static while requests flow, since they are written only while
+       ``CTRL.enable`` is 0. Walks accepted before the write are still in flight, though, and a walk's replay is
+       hashed again with the new seeds. A request accepted after the write can then find its sub-table 0 bucket
+       without a chain while an older request of its key still waits for the walker. Rows M6 and M7 had argued
+       mutants 29 (second draw) and 25 (third draw), which drop a replaying or walking entry from ``waiting``,
+       equivalent on that claim. In this sequence the Interface's latency of a miss whose chain is empty also
+       disagreed with its rule for a request behind a walk of its key.
+     - low
+     - The design already sends such a request to the walker behind the older one, as the rule for requests that
+       meet asks, and the testbench ranked that rule first. The Specification (Hash) and the Interface (Latency and
+       order) now say so. The ``walker`` run writes a seed while a request of a key walks from each window entry in
+       turn and sends requests of that key during the walk and in every cycle that meets its replay. Both mutants
+       fail it (runs record Mutant survivors, second part).
+     - ``+test=walker``; the second and third draws
 
 Mutant draws
 ~~~~~~~~~~~~
 
 Sign-off judges the default draw. The second and third draws were run with ``--seed 2`` and ``--seed 3`` on the
-same RTL, before the tests of M6 and M7 (commit dc96f26) and after them (commit e40ec2b). Scores are caught of 30
-over all modules, then caught of 20 in control logic.
+same RTL, before the tests of M6 and M7 (commit dc96f26), after them (commit e40ec2b) and after the seed change test
+of M8 (commit 744621e). Scores are caught of 30 over all modules, then caught of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 16 16 34
+   :widths: 10 20 12 12 12 34
 
    * - draw
      - RTL
-     - before
-     - after
-     - survivors after
+     - dc96f26
+     - e40ec2b
+     - 744621e
+     - survivors at 744621e, and their answer
    * - default
-     - released, 1.125 GHz
+     - released, both grades
      - 27, 20
      - 27, 20
-     - 4, 25, 27
-   * - default
-     - revision C, 1.125 GHz
-     - 28, 20
-     - 28, 20
-     - 4, 25
-   * - default
-     - released, 1.25 GHz
      - 27, 20
-     - 27, 20
-     - 4, 25, 27
+     - 4 (M1), 25 (M2), 27 (proved, M4)
    * - default
-     - revision C, 1.25 GHz
+     - revision C, both grades
      - 28, 20
      - 28, 20
-     - 4, 25
+     - 28, 20
+     - 4 (M1), 25 (M2)
    * - seed 2
      - released
      - 25, 17
      - 27, 18
-     - 5, 11, 29; 93, 96
+     - 28, 18
+     - 5 (proved); 11, 97 (proved with the force low); 93 (in part)
    * - seed 2
      - revision C
      - 25, 17
      - 27, 18
-     - 5, 11, 29; 94, 98
+     - 28, 18
+     - 5 (proved); 11, 98 (proved with the force low); 94 (in part)
    * - seed 3
      - released
      - 24, 16
      - 28, 18
-     - 4, 25; 94, 95
+     - 29, 18
+     - 4, 95 (proved with the force low); 94 (proved)
    * - seed 3
      - revision C
      - 24, 17
      - 28, 18
-     - 4, 25; 94, 95
+     - 29, 18
+     - 4, 95 (proved with the force low); 94 (proved)
 
-Survivors in control logic follow the semicolon. The control draw of the second seed differed by one caught
-mutant between the two runs (on the released RTL a TAP compare before and a window entry's write flag after), so the
-number of the ``func_ce`` mutant moved from 97 to 96 on the released RTL and to 98 on revision C's. The default
-draw's "before" figures are those of release 1.5's sign-off, and the new tests catch none of its survivors. Coverage after the
-tests is 99.19% of lines and 98.83% of branches on the released RTL (98.60% before) and 99.19% and 98.84% on
-revision C's.
+Survivors in control logic follow the semicolon. The control draw of the second seed depends on which mutants the
+earlier ones hit, so the ``func_ce`` mutant was 97 on the released RTL, then 96, and 97 again at 744621e, and 98 on
+revision C's. The default draw's first figures are those of release 1.5's sign-off. Coverage at 744621e is 99.39%
+of lines and 99.30% of branches on both RTLs (98.60% of branches before M6).
 
 Found in closure and hand-off
 -----------------------------

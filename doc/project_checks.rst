@@ -81,9 +81,11 @@ input again as a ``[[fault]]`` in every release run.
      - the counter at and below saturation, with clearing reads, ``counter_clear`` and reset
      - a copy of revision C's counter that restarts at 0 (``UNIT FAIL`` on the first clearing read with an
        increment)
-   * - ``make mutant-proofs`` (``tests/cases/*.sby``)
-     - mutant survivors equivalent to the RTL, each miter proved by ABC's pdr
-     - a task of each file with another bit stuck, a shorter reset or the clock-gate force set, which must fail
+   * - ``make mutant-proofs`` (``tests/cases/*.sby`` named in ``MUTANT_PROOFS``)
+     - mutant survivors equivalent to the RTL, or one piece of such a proof, each proved by ABC's pdr or by
+       k-induction with the invariants written as assertions; the files run side by side
+     - a task of each file with another bit stuck, a dropped assumption, a shorter reset or the clock-gate force at
+       any time, which must fail
    * - ``scripts/register_cone.py``
      - reports a register's cone (cells, depth, start points, full adders grouped alike) across netlists
      - a register name that no netlist holds

@@ -133,8 +133,22 @@ the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
      - ``doc/id_cells.rst``, the same places in all five
      - yes, written by the floorplan script
 
-Changes from release 1.5
-------------------------
+Changes after release 1.5.1
+---------------------------
+
+These commits are not released. No RTL, constraint or layout changed, so the final DEFs and the release sign-off
+of 1.5.1 stand for the layouts.
+
+- The ``walker`` run writes a seed while a request of a key walks and sends requests of that key during the walk and
+  its replay, which catches two mutant survivors argued equivalent before (design review M8). The Specification's
+  section Hash and the Interface's Latency and order now say what happens. Bench, coverage and mutant figures of
+  the four RTL configurations were taken again on commit 744621e.
+- ``make mutant-proofs`` proves mutant 27 of the default draw on the released RTL and further survivors in full or
+  in part, runs its files side by side, and runs beside the other CI steps (runs record Mutant survivors, second
+  part).
+
+Release 1.5.1: changes from release 1.5
+---------------------------------------
 
 No RTL, constraint or layout changed, and every final DEF equals release 1.5's.
 
@@ -207,7 +221,7 @@ Make targets
    * - ``make revision-equivalence REVISION=c``
      - the project's proof of a revision's final netlist against its patched RTL, in two steps
    * - ``make mutant-proofs``
-     - the proofs that mutant survivors are equivalent, each with a task that must fail
+     - the proofs that mutant survivors are equivalent, or pieces of such proofs, each with a task that must fail
    * - ``make power-baseline``
      - the power of every design's final netlist by group, unit and Vt, at the workload, idle and with a lookup
        stream, into ``build/power``

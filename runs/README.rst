@@ -250,14 +250,25 @@ stage. The record of each run is the ``.rst`` file of its name.
      - patched syntheses of both revisions C built from the base's operator choices; sign-off ``equiv`` and faults
        of both
      - not run again (layouts unchanged)
-     - 0
      - not run again
      - not run again
-     - not run again
+     - not rerouted
+     - not rerouted
+     - unchanged
    * - r27_power_baseline
      - 7c6ba22
      - power of release 1.5's final layouts by group, unit and Vt at the workload, idle and a lookup stream; no
        change made
+     - unchanged
+     - unchanged
+     - unchanged
+     - not rerouted
+     - not rerouted
+     - unchanged
+   * - r28_mutant_survivors
+     - 744621e
+     - survivors of the second and third mutant draws and mutant 27 of the default draw, by a bench test and
+       proofs; no design change
      - unchanged
      - unchanged
      - unchanged

@@ -21,9 +21,11 @@ and LEF of release 1.0 (Integration notes, sections Grades, Revisions and Counte
 Figures of revisions A and B of the 1.125 GHz grade and of revision A of the 1.25 GHz grade come from the whole
 sign-off of each with `--record` on commit 72584f7; their layouts are unchanged since (the same final DEFs, see the
 Release notes). Figures of both revisions C come from their whole sign-off with `--record` on commit f954208
-(`runs/r24_revision_c.rst`). Bench, coverage, mutant and equivalence figures of all five come from the release
-sign-off of 2cd7c99, which held every recorded figure within 2%. Slack and power through the SRAM macros rest
-on their typical-only model and are estimates.
+(`runs/r24_revision_c.rst`). Equivalence figures of all five come from the release sign-off of 2cd7c99, which held
+every recorded figure within 2%. Bench, coverage and mutant figures come from sign-off's `bench`, `coverage` and
+`mutants` groups of all four RTL configurations on commit 744621e, which added a bench test after the release
+(`runs/r28_mutant_survivors.rst`). Slack and power through the SRAM macros rest on their typical-only model and are
+estimates.
 
 | target | specification | 1.125 GHz (revisions A, B / C) | 1.25 GHz (revisions A / C) | source |
 |---|---|---|---|---|
@@ -45,7 +47,7 @@ on their typical-only model and are estimates.
 | routing | M1 to M7, a third of M7 reserved | no signal wire in the 9 bands | the same | `make check-final-targets` |
 | global routing | no overflow | none at the end of the stage | none, after 4 rounds of rerouting | layout log, `runs/r23_grade_1250.rst` |
 | cells | about 46,000 | 47,973 after synthesis, 57,358 placed / 57,404 | 47,957 after synthesis, 58,330 placed / 58,375 | sign-off `size`, `placement` |
-| coverage | 90% lines and branches | 99.2%, 98.8% (both revisions) | 99.2%, 98.8% (both revisions) | sign-off `coverage` |
+| coverage | 90% lines and branches | 99.4%, 99.3% (both revisions) | 99.4%, 99.3% (both revisions) | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 / 28 of 30, 20 of 20 | 27 of 30, 20 of 20 / 28 of 30, 20 of 20 | sign-off `mutants` |
 
 Where a cell shows two figures, the first is revision A's (and B's, which has the same cells and timing) and the
@@ -66,8 +68,11 @@ Closed:
   `equiv` decides every register of both revisions C. The pending row is gone, and the counter-left fault is
   caught by `equiv` in both grades (`runs/r26_revision_synthesis.rst`, review row L13).
 - **Mutant draws.** New bench tests catch the survivors of the second and third draws that an output can show, and
-  `make mutant-proofs` proves two more equivalent with ABC's pdr. The second draw scores 27 of 30 and the third 28 of
-  30 on both RTLs, from 25 and 24 (`runs/r25_mutant_draws.rst`, review rows M6 and M7).
+  `make mutant-proofs` proves others equivalent. A seed written while walks are in flight showed that two survivors
+  argued equivalent were not, and the `walker` run now catches them (review row M8; the Specification and the
+  Interface now say what happens). Mutant 27 of the default draw is proved equivalent on the released RTL (M4). The
+  second draw scores 28 of 30 and the third 29 of 30 on both RTLs, from 25 and 24 (`runs/r25_mutant_draws.rst`,
+  `runs/r28_mutant_survivors.rst`, review rows M6 and M7).
 - **Power baseline** of both grades by group, unit and Vt, at the workload and in idle and lookup-only runs, with
   the clock gating's reach and a list of recovery measures (`make power-baseline`, `runs/r27_power_baseline.rst`,
   Integration notes, section Power). Nothing was changed.
@@ -75,22 +80,25 @@ Closed:
   designs with the same final DEFs as release 1.5 and ended SIGNOFF PASS for every configuration: `montbard_ft` (31
   checks, 22 of 22 faults, record 23 of 23), `montbard_ft-revb` (32 checks), `montbard_ft-revc` (32 checks, 2 of 2
   faults), `montbard_ft_1250mhz` (31 checks, 18 of 18 faults) and `montbard_ft_1250mhz-revc` (32 checks, 2 of 2
-  faults, `equiv` decided), with the project's final checks passed on all five, in 144 minutes. Later commits change
-  documents only.
-- **CI** (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean clone of 2cd7c99 with an empty HOME in
-  19 minutes, run beside the release sign-off at a lower priority. It runs the quick sign-off groups of revisions A
-  and C, the counter's unit bench, the flow through placement with its checks, the early sign-off, the equivalence
-  proof, the idle-pin check, the mutant proofs and the 1.25 GHz grade's lock, design and placement checks. The
-  views, the final checks and the revisions' layouts run in `make signoff`, on every design.
+  faults, `equiv` decided), with the project's final checks passed on all five, in 144 minutes. Later commits add
+  a bench test, mutant proofs and documents, and change no RTL, constraint or layout script.
+- **CI** (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean clone of ded502b with an empty HOME in
+  15 minutes. It runs the quick sign-off groups of revisions A and C, the counter's unit bench, the flow through
+  placement with its checks, the early sign-off, the equivalence proof, the idle-pin check, the 1.25 GHz grade's
+  lock, design and placement checks, and the mutant proofs beside them. The views, the final checks and the
+  revisions' layouts run in `make signoff`, on every design.
 
 Open and known limits:
 
 - Sign-off's `rtl` check rests 5 of 39,420 compare points (the window's `used` count) on random cycles, not on a
   proof. The project's equivalence proof and sign-off's `equiv` prove them.
-- Seven survivors of the second and third mutant draws are argued equivalent without a full proof: two clock-gate
-  survivors are proved only with the gate's force clear, and the rest rest on state across the whole window or the
-  macros' contents (review rows M6 and M7). Mutant 27 of the default draw still ends undecided on the released RTL
-  after 42 minutes of ABC's pdr (M4). Sign-off's default draw puts no mutant on revision C's changed lines.
+- Five survivors of the second and third mutant draws are proved only in part. Mutants 11, 97 (98) and 4, and the
+  clear's row order (95), are proved while the clock-gate force is low. With the force set, every piece but the
+  window is proved, and the window lemma that joins them is undecided in three forms
+  (`tests/cases/window_force.sby`, `window_unknown.sby`, `window_reservation.sby`). Mutant 93 (94) is proved up to
+  the walk queue lemma and its window miter, both undecided (`walk_queue_lemma.sby`, `walk_take_window.sby`).
+  Sign-off's own check still counts mutant 27 as a survivor, since its proof has a time limit, and its default draw
+  puts no mutant on revision C's changed lines (review rows M4, M6, M7).
 - A metal-only revision of the 1.25 GHz grade does not yet keep to M1 to M3 (Integration notes, Revisions).
 - The idle-pin check holds the pins at X on the RTL only; random values and the netlists are not checked.
 - A manufacturer code of 0 names no manufacturer; a chip that ships needs a revision with its owner's code.
