@@ -93,13 +93,12 @@ counter-unit: revision-source
 # MUTANT PROOFS
 # Each file proves a mutant equivalent to the RTL, or one piece of such a proof, by the engine it names. Tasks that
 # expect a failure (a wrong mutant, a dropped assumption, a shorter reset) must fail, and sby then exits with 0.
-# window_force, window_unknown, window_reservation, walk_queue_lemma and walk_take_window are undecided and stay
-# out of the list.
+# window_force, window_unknown, window_reservation and walk_take_window are undecided and stay out of the list.
 MUTANT_PROOFS = slot_queue_mutant channel_key_mutant way_read_mutant resolve_compare request_sync_mutant window_location_mutant \
 	clear_order_mutant clear_order_quiet walk_take_lemma walker_read_force func_ce_mutant resolve_force force_ports force_walker \
-	force_idle walk_window_bound
+	force_idle walk_window_bound walk_queue_lemma
 
-# The files run side by side, since each engine takes one thread.
+# The files run side by side, since each engine takes one thread, and each file runs two tasks at a time.
 MUTANT_PROOF_JOBS ?= 8
 
 mutant-proofs:
@@ -108,7 +107,7 @@ mutant-proofs:
 	$(MAKE) --no-print-directory -j $(MUTANT_PROOF_JOBS) $(MUTANT_PROOFS:%=$(BUILD)/mutant_proofs/%.passed)
 
 $(BUILD)/mutant_proofs/%.passed: tests/cases/%.sby
-	sby -f $< --prefix $(BUILD)/mutant_proofs/$* > $(BUILD)/mutant_proofs/$*.log 2>&1 \
+	sby -j 2 -f $< --prefix $(BUILD)/mutant_proofs/$* > $(BUILD)/mutant_proofs/$*.log 2>&1 \
 		|| { tail -20 $(BUILD)/mutant_proofs/$*.log; exit 1; }
 	grep -h 'DONE' $(BUILD)/mutant_proofs/$*.log
 	touch $@

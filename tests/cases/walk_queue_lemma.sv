@@ -164,25 +164,33 @@ module walk_queue_lemma
   end
 
   // CLAIM
-  always @* begin
+  logic claim_ok;
+
+  always_comb begin
+    claim_ok = 1'b1;
     if (u_pipeline.walk_take) begin
-      assert (u_pipeline.walk_slot < 5'(DEPTH));
+      claim_ok = u_pipeline.walk_slot < 5'(DEPTH);
       for (int i = 0; i < DEPTH; i++) begin
         if (u_pipeline.walk_slot == 5'(i)) begin
 `ifdef WRONG_CLAIM
-          assert (entry_state[i] == STATE_WALK);
+          claim_ok = entry_state[i] == STATE_WALK;
 `else
-          assert (entry_state[i] == STATE_WAIT);
+          claim_ok = entry_state[i] == STATE_WAIT;
 `endif
         end
       end
     end
   end
 
+`ifndef INVARIANTS
+  always @* begin
+    assert (claim_ok);
+  end
+`else
   // INVARIANTS
-  // Asserted as well, so that induction can use them. The walk queue holds as many slots as there are waiting
-  // entries, each of them waiting and none twice.
-`ifdef INVARIANTS
+  // The walk queue holds as many slots as there are waiting entries. A ghost register per entry keeps the queue
+  // position it was last pushed to, and every waiting entry and every occupied position point at each other
+  // through it, so no slot is queued twice.
   function automatic logic [4:0] wrap(logic [4:0] pointer, logic [5:0] offset);
     logic [5:0] sum;
     sum = {1'b0, pointer} + offset;
@@ -195,6 +203,19 @@ module walk_queue_lemma
   logic [DEPTH-1:0] in_use;  // queue position holds a slot
   slot_t stored [DEPTH];
   logic [5:0] waiting_count;
+  logic [4:0] position [DEPTH];  // ghost
+
+  always @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (u_pipeline.u_window.u_walk_queue.push & (u_pipeline.u_window.u_walk_queue.push_slot == 5'(i))) begin
+`ifdef WRONG_GHOST
+        position[i] <= wrap(write_pointer, 6'd1);
+`else
+        position[i] <= write_pointer;
+`endif
+      end
+    end
+  end
 
   always_comb begin
     read_pointer = u_pipeline.u_window.u_walk_queue.read_pointer;
@@ -216,31 +237,92 @@ module walk_queue_lemma
     end
   end
 
-  always @* begin
+  // Queue counters and pointers
+  // A push finds a free position. This follows from the count, and is stated here so that the groups below can
+  // use it at the edge before without counting waiting entries.
+  logic queue_ok;
+
+  always_comb begin
     if (!reset_seen) begin
-      assert (rst);
-      assert (count == '0);
+      queue_ok = rst & (count == '0);
     end else begin
-      assert (count == waiting_count);
-      assert (read_pointer < 5'(DEPTH));
-      assert (u_pipeline.u_window.u_walk_queue.second_pointer == wrap(read_pointer, 6'd1));
-      assert (write_pointer == wrap(read_pointer, count));
+      queue_ok = (count == waiting_count) & (read_pointer < 5'(DEPTH))
+               & (u_pipeline.u_window.u_walk_queue.second_pointer == wrap(read_pointer, 6'd1))
+               & (write_pointer == wrap(read_pointer, count))
+               & (!u_pipeline.u_window.u_walk_queue.push | (count < 6'(DEPTH)));
     end
-    for (int j = 0; j < DEPTH; j++) begin
-      if (reset_seen & in_use[j]) begin
-        assert (stored[j] < 5'(DEPTH));
-        for (int i = 0; i < DEPTH; i++) begin
-          if (stored[j] == 5'(i)) begin
-            assert (entry_state[i] == STATE_WAIT);
-          end
-        end
-        for (int k = j + 1; k < DEPTH; k++) begin
-          if (in_use[k]) begin
-            assert (stored[j] != stored[k]);
+  end
+
+  // Waiting entries to positions
+  logic [DEPTH-1:0] entry_ok;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_ok[i] = 1'b1;
+      if (reset_seen & (entry_state[i] == STATE_WAIT)) begin
+        entry_ok[i] = position[i] < 5'(DEPTH);
+        for (int j = 0; j < DEPTH; j++) begin
+          if (position[i] == 5'(j)) begin
+            entry_ok[i] = in_use[j] & (stored[j] == 5'(i));
           end
         end
       end
     end
+  end
+
+  // Positions to waiting entries
+  logic [DEPTH-1:0] position_ok;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      position_ok[j] = 1'b1;
+      if (reset_seen & in_use[j]) begin
+        position_ok[j] = stored[j] < 5'(DEPTH);
+        for (int i = 0; i < DEPTH; i++) begin
+          if (stored[j] == 5'(i)) begin
+            position_ok[j] = (entry_state[i] == STATE_WAIT) & (position[i] == 5'(j));
+          end
+        end
+      end
+    end
+  end
+
+  // Checked group
+  // Each task asserts one group, or a slice of one, and assumes every group at the edge before. Together the tasks
+  // are the induction step of all groups, split into smaller problems.
+  logic checked_ok;
+  logic all_ok;
+  logic all_before;
+
+`ifdef CHECK_CLAIM
+  assign checked_ok = claim_ok;
+`elsif CHECK_QUEUE
+  assign checked_ok = queue_ok;
+`elsif CHECK_ENTRIES
+`ifdef SLICE
+  assign checked_ok = &entry_ok[`SLICE];
+`else
+  assign checked_ok = &entry_ok;
+`endif
+`else
+`ifdef SLICE
+  assign checked_ok = &position_ok[`SLICE];
+`else
+  assign checked_ok = &position_ok;
+`endif
+`endif
+
+  assign all_ok = claim_ok & queue_ok & (&entry_ok) & (&position_ok);
+
+  initial all_before = 1'b1;
+
+  always @(posedge clk) begin
+    all_before <= all_ok;
+  end
+
+  always @* begin
+    assume (all_before);
+    assert (checked_ok);
   end
 `endif
 
