@@ -353,47 +353,50 @@ module walk_take_window_miter
   // SAME WINDOW
   // The queued flags are read only by the resolve stage's mark, and may differ only at entry 12 while the design
   // walks it, when walk_take_lemma shows that no mark of entry 12 can be made.
-  always @* begin
+  logic same_ok;
+
+  always_comb begin
+    same_ok = 1'b1;
     if (u_design.state[ENTRY] != STATE_WALK) begin
-      assert (queued[0][ENTRY] == queued[1][ENTRY]);
+      same_ok = same_ok & (queued[0][ENTRY] == queued[1][ENTRY]);
     end
     for (int i = 0; i < DEPTH; i++) begin
       if (i != ENTRY) begin
-        assert (queued[0][i] == queued[1][i]);
+        same_ok = same_ok & (queued[0][i] == queued[1][i]);
       end
     end
     if (!in_reset) begin
-      assert (waiting[0] == waiting[1]);
-      assert (free_slot[0] == free_slot[1]);
+      same_ok = same_ok & (waiting[0] == waiting[1]);
+      same_ok = same_ok & (free_slot[0] == free_slot[1]);
     end
-    assert (s4_key_match[0] == s4_key_match[1]);
-    assert (s4_occupied[0] == s4_occupied[1]);
-    assert (s4_head[0] == s4_head[1]);
-    assert (s4_row_found[0] == s4_row_found[1]);
-    assert (s4_row_key[0] == s4_row_key[1]);
-    assert (placed[0] == placed[1]);
-    assert (location[0] == location[1]);
-    assert (main_write_valid[0] == main_write_valid[1]);
+    same_ok = same_ok & (s4_key_match[0] == s4_key_match[1]);
+    same_ok = same_ok & (s4_occupied[0] == s4_occupied[1]);
+    same_ok = same_ok & (s4_head[0] == s4_head[1]);
+    same_ok = same_ok & (s4_row_found[0] == s4_row_found[1]);
+    same_ok = same_ok & (s4_row_key[0] == s4_row_key[1]);
+    same_ok = same_ok & (placed[0] == placed[1]);
+    same_ok = same_ok & (location[0] == location[1]);
+    same_ok = same_ok & (main_write_valid[0] == main_write_valid[1]);
     if (main_write_valid[0]) begin
-      assert (main_write_macro[0] == main_write_macro[1]);
-      assert (main_write_row[0] == main_write_row[1]);
-      assert (main_write_data[0] == main_write_data[1]);
+      same_ok = same_ok & (main_write_macro[0] == main_write_macro[1]);
+      same_ok = same_ok & (main_write_row[0] == main_write_row[1]);
+      same_ok = same_ok & (main_write_data[0] == main_write_data[1]);
     end
-    assert (chain_write_valid[0] == chain_write_valid[1]);
+    same_ok = same_ok & (chain_write_valid[0] == chain_write_valid[1]);
     if (chain_write_valid[0]) begin
-      assert (chain_write_entry[0] == chain_write_entry[1]);
-      assert (chain_write_data[0] == chain_write_data[1]);
+      same_ok = same_ok & (chain_write_entry[0] == chain_write_entry[1]);
+      same_ok = same_ok & (chain_write_data[0] == chain_write_data[1]);
     end
-    assert (walk_valid[0] == walk_valid[1]);
-    assert (walk_slot[0] == walk_slot[1]);
-    assert (walker_key[0] == walker_key[1]);
-    assert (walker_tag[0] == walker_tag[1]);
-    assert (walker_learn[0] == walker_learn[1]);
-    assert (walker_head[0] == walker_head[1]);
-    assert (walker_found[0] == walker_found[1]);
-    assert (walker_location[0] == walker_location[1]);
-    assert (used[0] == used[1]);
-    assert (empty[0] == empty[1]);
+    same_ok = same_ok & (walk_valid[0] == walk_valid[1]);
+    same_ok = same_ok & (walk_slot[0] == walk_slot[1]);
+    same_ok = same_ok & (walker_key[0] == walker_key[1]);
+    same_ok = same_ok & (walker_tag[0] == walker_tag[1]);
+    same_ok = same_ok & (walker_learn[0] == walker_learn[1]);
+    same_ok = same_ok & (walker_head[0] == walker_head[1]);
+    same_ok = same_ok & (walker_found[0] == walker_found[1]);
+    same_ok = same_ok & (walker_location[0] == walker_location[1]);
+    same_ok = same_ok & (used[0] == used[1]);
+    same_ok = same_ok & (empty[0] == empty[1]);
   end
 
   // INVARIANTS
@@ -402,91 +405,156 @@ module walk_take_window_miter
   // 12 may wait while the design's is walked, and it may be walked for one cycle within a reset while the
   // design's is free.
 `ifdef INVARIANTS
+  logic state_ok;
+  logic reset_ok;
+  logic [DEPTH-1:0] entry_ok;
+  logic [4:0] query_ok;
+  logic gate_ok;
+  logic pointer_ok;
   logic [2:0] state_design;
   logic [2:0] state_mutant;
 
   assign state_design = u_design.state[ENTRY];
   assign state_mutant = u_mutant.state[ENTRY];
 
-  always @* begin
-    assert ((state_design == state_mutant)
+  always_comb begin
+    state_ok = 1'b1;
+    state_ok = state_ok & ((state_design == state_mutant)
             | ((state_design == STATE_WALK) & (state_mutant == STATE_WAIT))
             | ((state_design == STATE_FREE) & (state_mutant == STATE_WALK) & rst & rst_before));
     if (rst_before) begin
-      assert (u_design.u_walk_queue.count == '0);
-      assert (u_design.u_main_queue.count == '0);
-      assert (u_design.u_chain_queue.count == '0);
+      state_ok = state_ok & (u_design.u_walk_queue.count == '0);
+      state_ok = state_ok & (u_design.u_main_queue.count == '0);
+      state_ok = state_ok & (u_design.u_chain_queue.count == '0);
     end
     if (!rst_before) begin
-      assert (u_design.head_macro == u_mutant.head_macro);
-      assert (u_design.head_row == u_mutant.head_row);
-      assert (u_design.head_row_key == u_mutant.head_row_key);
-      assert (u_design.head_row_link == u_mutant.head_row_link);
-      assert (u_design.chain_key == u_mutant.chain_key);
-      assert (u_design.chain_link == u_mutant.chain_link);
-      assert (u_design.chain_entry == u_mutant.chain_entry);
+      state_ok = state_ok & (u_design.head_macro == u_mutant.head_macro);
+      state_ok = state_ok & (u_design.head_row == u_mutant.head_row);
+      state_ok = state_ok & (u_design.head_row_key == u_mutant.head_row_key);
+      state_ok = state_ok & (u_design.head_row_link == u_mutant.head_row_link);
+      state_ok = state_ok & (u_design.chain_key == u_mutant.chain_key);
+      state_ok = state_ok & (u_design.chain_link == u_mutant.chain_link);
+      state_ok = state_ok & (u_design.chain_entry == u_mutant.chain_entry);
     end
   end
 
-  always @* begin
+  always_comb begin
+    reset_ok = 1'b1;
     if (!reset_seen) begin
-      assert (rst);
-      assert (u_design.u_walk_queue.count == '0);
+      reset_ok = reset_ok & (rst);
+      reset_ok = reset_ok & (u_design.u_walk_queue.count == '0);
     end
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_same_entry
-    always @* begin
+    logic ok;
+
+    assign entry_ok[i] = ok;
+
+    always_comb begin
+    ok = 1'b1;
       if (i != ENTRY) begin
-        assert (u_design.state[i] == u_mutant.state[i]);
+        ok = ok & (u_design.state[i] == u_mutant.state[i]);
       end
-      assert (u_design.aged[i] == u_mutant.aged[i]);
-      assert (u_design.main_pending[i] == u_mutant.main_pending[i]);
-      assert (u_design.chain_pending[i] == u_mutant.chain_pending[i]);
-      assert (u_design.newest_spill[i] == u_mutant.newest_spill[i]);
-      assert (u_design.found[i] == u_mutant.found[i]);
-      assert (u_design.entry_location[i] == u_mutant.entry_location[i]);
-      assert (u_design.g_entry[i].key_q == u_mutant.g_entry[i].key_q);
-      assert (u_design.g_entry[i].tag_q == u_mutant.g_entry[i].tag_q);
-      assert (u_design.g_entry[i].learn_q == u_mutant.g_entry[i].learn_q);
-      assert (u_design.g_entry[i].spill_q == u_mutant.g_entry[i].spill_q);
-      assert (u_design.g_entry[i].link_q == u_mutant.g_entry[i].link_q);
-      assert (u_design.g_entry[i].macro_q == u_mutant.g_entry[i].macro_q);
-      assert (u_design.g_entry[i].target_q == u_mutant.g_entry[i].target_q);
-      assert (u_design.g_entry[i].row_q == u_mutant.g_entry[i].row_q);
-      assert (u_design.g_entry[i].row_key_q == u_mutant.g_entry[i].row_key_q);
-      assert (u_design.g_entry[i].row_link_q == u_mutant.g_entry[i].row_link_q);
-      assert (u_design.g_entry[i].u_icg.u_cell.enable_latched == u_mutant.g_entry[i].u_icg.u_cell.enable_latched);
-      assert (u_design.u_main_queue.slots[i] == u_mutant.u_main_queue.slots[i]);
-      assert (u_design.u_chain_queue.slots[i] == u_mutant.u_chain_queue.slots[i]);
-      assert (u_design.u_walk_queue.slots[i] == u_mutant.u_walk_queue.slots[i]);
+      ok = ok & (u_design.aged[i] == u_mutant.aged[i]);
+      ok = ok & (u_design.main_pending[i] == u_mutant.main_pending[i]);
+      ok = ok & (u_design.chain_pending[i] == u_mutant.chain_pending[i]);
+      ok = ok & (u_design.newest_spill[i] == u_mutant.newest_spill[i]);
+      ok = ok & (u_design.found[i] == u_mutant.found[i]);
+      ok = ok & (u_design.entry_location[i] == u_mutant.entry_location[i]);
+      ok = ok & (u_design.g_entry[i].key_q == u_mutant.g_entry[i].key_q);
+      ok = ok & (u_design.g_entry[i].tag_q == u_mutant.g_entry[i].tag_q);
+      ok = ok & (u_design.g_entry[i].learn_q == u_mutant.g_entry[i].learn_q);
+      ok = ok & (u_design.g_entry[i].spill_q == u_mutant.g_entry[i].spill_q);
+      ok = ok & (u_design.g_entry[i].link_q == u_mutant.g_entry[i].link_q);
+      ok = ok & (u_design.g_entry[i].macro_q == u_mutant.g_entry[i].macro_q);
+      ok = ok & (u_design.g_entry[i].target_q == u_mutant.g_entry[i].target_q);
+      ok = ok & (u_design.g_entry[i].row_q == u_mutant.g_entry[i].row_q);
+      ok = ok & (u_design.g_entry[i].row_key_q == u_mutant.g_entry[i].row_key_q);
+      ok = ok & (u_design.g_entry[i].row_link_q == u_mutant.g_entry[i].row_link_q);
+      ok = ok & (u_design.g_entry[i].u_icg.u_cell.enable_latched == u_mutant.g_entry[i].u_icg.u_cell.enable_latched);
+      ok = ok & (u_design.u_main_queue.slots[i] == u_mutant.u_main_queue.slots[i]);
+      ok = ok & (u_design.u_chain_queue.slots[i] == u_mutant.u_chain_queue.slots[i]);
+      ok = ok & (u_design.u_walk_queue.slots[i] == u_mutant.u_walk_queue.slots[i]);
     end
   end
 
-  always @* begin
-    assert (u_design.s4_key_match == u_mutant.s4_key_match);
-    assert (u_design.s4_occupied == u_mutant.s4_occupied);
-    assert (u_design.s4_head == u_mutant.s4_head);
-    assert (u_design.s4_row_found == u_mutant.s4_row_found);
-    assert (u_design.s4_row_key == u_mutant.s4_row_key);
-    assert (u_design.u_query_icg.u_cell.enable_latched == u_mutant.u_query_icg.u_cell.enable_latched);
-    assert (u_design.u_head_icg.u_cell.enable_latched == u_mutant.u_head_icg.u_cell.enable_latched);
-    assert (u_design.u_main_queue.read_pointer == u_mutant.u_main_queue.read_pointer);
-    assert (u_design.u_main_queue.second_pointer == u_mutant.u_main_queue.second_pointer);
-    assert (u_design.u_main_queue.write_pointer == u_mutant.u_main_queue.write_pointer);
-    assert (u_design.u_main_queue.count == u_mutant.u_main_queue.count);
-    assert (u_design.u_chain_queue.read_pointer == u_mutant.u_chain_queue.read_pointer);
-    assert (u_design.u_chain_queue.second_pointer == u_mutant.u_chain_queue.second_pointer);
-    assert (u_design.u_chain_queue.write_pointer == u_mutant.u_chain_queue.write_pointer);
-    assert (u_design.u_chain_queue.count == u_mutant.u_chain_queue.count);
-    assert (u_design.u_walk_queue.read_pointer == u_mutant.u_walk_queue.read_pointer);
-    assert (u_design.u_walk_queue.second_pointer == u_mutant.u_walk_queue.second_pointer);
-    assert (u_design.u_walk_queue.write_pointer == u_mutant.u_walk_queue.write_pointer);
-    assert (u_design.u_walk_queue.count == u_mutant.u_walk_queue.count);
-    assert (u_design.used == u_mutant.used);
-    assert (u_design.empty == u_mutant.empty);
+  always_comb begin
+    gate_ok = 1'b1;
+    pointer_ok = 1'b1;
+    query_ok[0] = u_design.s4_key_match == u_mutant.s4_key_match;
+    query_ok[1] = u_design.s4_occupied == u_mutant.s4_occupied;
+    query_ok[2] = u_design.s4_head == u_mutant.s4_head;
+    query_ok[3] = u_design.s4_row_found == u_mutant.s4_row_found;
+    query_ok[4] = u_design.s4_row_key == u_mutant.s4_row_key;
+    gate_ok = gate_ok & (u_design.u_query_icg.u_cell.enable_latched == u_mutant.u_query_icg.u_cell.enable_latched);
+    gate_ok = gate_ok & (u_design.u_head_icg.u_cell.enable_latched == u_mutant.u_head_icg.u_cell.enable_latched);
+    pointer_ok = pointer_ok & (u_design.u_main_queue.read_pointer == u_mutant.u_main_queue.read_pointer);
+    pointer_ok = pointer_ok & (u_design.u_main_queue.second_pointer == u_mutant.u_main_queue.second_pointer);
+    pointer_ok = pointer_ok & (u_design.u_main_queue.write_pointer == u_mutant.u_main_queue.write_pointer);
+    pointer_ok = pointer_ok & (u_design.u_main_queue.count == u_mutant.u_main_queue.count);
+    pointer_ok = pointer_ok & (u_design.u_chain_queue.read_pointer == u_mutant.u_chain_queue.read_pointer);
+    pointer_ok = pointer_ok & (u_design.u_chain_queue.second_pointer == u_mutant.u_chain_queue.second_pointer);
+    pointer_ok = pointer_ok & (u_design.u_chain_queue.write_pointer == u_mutant.u_chain_queue.write_pointer);
+    pointer_ok = pointer_ok & (u_design.u_chain_queue.count == u_mutant.u_chain_queue.count);
+    pointer_ok = pointer_ok & (u_design.u_walk_queue.read_pointer == u_mutant.u_walk_queue.read_pointer);
+    pointer_ok = pointer_ok & (u_design.u_walk_queue.second_pointer == u_mutant.u_walk_queue.second_pointer);
+    pointer_ok = pointer_ok & (u_design.u_walk_queue.write_pointer == u_mutant.u_walk_queue.write_pointer);
+    pointer_ok = pointer_ok & (u_design.u_walk_queue.count == u_mutant.u_walk_queue.count);
+    pointer_ok = pointer_ok & (u_design.used == u_mutant.used);
+    pointer_ok = pointer_ok & (u_design.empty == u_mutant.empty);
   end
 
+  // Checked group
+  // Each task asserts one group, or a slice of one, and assumes every group at the edge before. Together the tasks
+  // are the induction step of all groups, split into smaller problems. The clock-gate latches are transparent
+  // while the clock is low and follow their enables at the same edge, so the task for the latches assumes the other
+  // register groups at that edge too, and the task for the outputs assumes every register group there. Neither of these is
+  // assumed at the same edge by the groups it depends on.
+  logic checked_ok;
+  logic registers_ok;
+  logic all_ok;
+  logic all_before;
+
+  assign registers_ok = state_ok & reset_ok & (&entry_ok) & (&query_ok) & gate_ok & pointer_ok;
+  assign all_ok = same_ok & registers_ok;
+
+`ifdef CHECK_SAME
+  assign checked_ok = same_ok;
+
+  always @* begin
+    assume (registers_ok);
+  end
+`elsif CHECK_STATE
+  assign checked_ok = state_ok & reset_ok;
+`elsif CHECK_QUERY
+  assign checked_ok = &query_ok[`SLICE];
+`elsif CHECK_GATES
+  assign checked_ok = gate_ok;
+
+  always @* begin
+    assume (state_ok & reset_ok & (&entry_ok) & (&query_ok) & pointer_ok);
+  end
+`elsif CHECK_POINTERS
+  assign checked_ok = pointer_ok;
+`else
+  assign checked_ok = &entry_ok[`SLICE];
+`endif
+
+  initial all_before = 1'b1;
+
+  always @(posedge clk) begin
+    all_before <= all_ok;
+  end
+
+  always @* begin
+    assume (all_before);
+    assert (checked_ok);
+  end
+`else
+  always @* begin
+    assert (same_ok);
+  end
 `endif
 
 endmodule
