@@ -659,15 +659,16 @@ Found by the models and the testbench
        force low, and with it set the mutant meets the same open case. Mutant 93 (94) keeps entry 12 in WAIT while
        it is walked. ``walk_take_lemma.sby`` proves that no placement can mark entry 12 while the walker holds it,
        so the marks agree, and that ``queued`` reaches only the marks is shown by a yosys query. The window
-       reservation is proved as well (``walk_window_bound.sby``), given that the walker takes only waiting entries,
-       but that walk queue lemma and the window miter of the design against the mutant are undecided, so the mutant
-       stays proved in part.
+       reservation (``walk_window_bound.sby``) and the walk queue lemma that it needs, that the walker takes only
+       waiting entries (``walk_queue_lemma.sby``, with ghost queue positions), are proved as well, but the window
+       miter of the design against the mutant is undecided in its S4 query registers, so the mutant stays proved
+       in part.
        The draw scores 28 of 30 and 18 of 20 on both RTLs (runs record Mutant survivors, second part).
      - ``+test=window``, ``+test=walker``; ``make mutant-proofs``: ``slot_queue_mutant.sby`` (mutant 5),
        ``channel_key_mutant.sby``, ``resolve_compare.sby`` and ``func_ce_mutant.sby`` (mutants 11 and 97 with the
        force low), ``resolve_force.sby``, ``force_ports.sby``, ``force_walker.sby``, ``walker_read_force.sby`` and
-       ``force_idle.sby`` (pieces of the force case), ``walk_take_lemma.sby`` and ``walk_window_bound.sby`` (mutant
-       93 in part); the second draw, run outside sign-off
+       ``force_idle.sby`` (pieces of the force case), ``walk_take_lemma.sby``, ``walk_window_bound.sby`` and
+       ``walk_queue_lemma.sby`` (mutant 93 in part); the second draw, run outside sign-off
    * - M7
      - A third draw (``--seed 3``) scored 24 of 30 on both RTLs, and 16 of 20 in control on the released RTL and 17
        of 20 on revision C's. Survivors: 4 (as M1, the read register of ``u_table1_way1``), 5 (bit 108 of the free

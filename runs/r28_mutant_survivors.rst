@@ -4,7 +4,7 @@ Mutant survivors, second part
 After the tests and proofs of the runs record Mutant draws, seven survivors of the second and third draws were
 still argued without a proof, and mutant 27 of the default draw (row M4) was undecided on the released RTL. We went
 back to each one. Two turned out not to be equivalent and are caught by a new bench test, mutant 27 is proved, and
-the other five are proved in part: four while the clock-gate force is low, one up to a lemma on the walk queue. No
+the other five are proved in part: four while the clock-gate force is low, one up to its window miter. No
 RTL, constraint or layout changed.
 
 Seed change behind a walk (mutants 29 and 25)
@@ -115,12 +115,22 @@ both designs before the walker can take it.
   its entry still in REPLAY, with the window reservation (live entries, new requests in S0 to S4 and
   ``ready_q`` at most 25) among its invariants. The hashes, compares, chain reads and write slot numbers are cut to
   free inputs. It assumes that every earlier walker take was of a WAIT entry, and fails by induction without it.
-- ``walk_queue_lemma.sby`` states that assumption (every take is of a WAIT entry in the walk queue, with the queue's
-  count, pointers and membership as invariants), and ``walk_take_window.sby`` the window of the design against the
-  mutant's with the real walker under the facts above. Both ran out of 10 minutes of yices. Narrowed on a small
-  model, the queue's membership and no-duplicate invariants each time out given the other.
+- ``walk_queue_lemma.sby`` (yices, k-induction of depth 1, about a minute) proves that assumption: every take is
+  of an entry in WAIT. A ghost register per entry holds the queue position of its last push, and the invariants are
+  the queue's count (the number of WAIT entries), its pointers with the wrap written out, every WAIT entry's ghost
+  position occupied by that entry, and every occupied position holding a WAIT entry whose ghost points back, so no
+  slot is queued twice. The induction step is split into twelve tasks (the claim, the counters and pointers, five
+  slices of entries and five of positions), each asserting its part with every invariant assumed at the edge
+  before. ``wrong`` (the taken entry in WALK) and ``ghost`` (the ghost written one position off) must fail and
+  fail in step 15. Without the ghost, and without the split, the same induction ran out of 10 minutes, and the
+  membership and no-duplicate invariants each timed out given the other.
+- ``walk_take_window.sby`` states the window of the design against the mutant's, with the real walker, under the
+  facts above. Split into invariant groups the same way, every group passes (13 to 50 s each) except the S4 query
+  registers for the occupied ways, the head and the row key, which ran over 6 minutes without an answer.
 
-Those two files stay out of ``make mutant-proofs``, so mutant 93 (94) is proved in part.
+``walk_take_window.sby`` stays out of ``make mutant-proofs``, so mutant 93 (94) is proved up to the window miter.
+``walk_window_bound.sby`` assumes the queue lemma's claim at earlier edges and the queue lemma assumes the bound's
+at the same edge, so the two make one induction over time.
 
 The clock-gate survivors (mutants 11, 4 and 97)
 -----------------------------------------------
@@ -237,10 +247,13 @@ both RTLs (981 of 987 and 426 of 429 released, 983 of 989 and 427 of 430 revisio
 twelve bench runs took 7.6 s on the released RTL and 8.7 s on revision C's (Verilator's wall times added), of which
 the ``walker`` run 2.1 s.
 
-``make mutant-proofs`` now runs 16 files (44 tasks, every must-fail task among them failing), side by side. In CI
-on a clean clone of commit ded502b, four at a time beside the other steps, the files took 1 to 99 s each, and 464 s
-for ``window_location_mutant.sby``, 903 s in all, and CI passed 17 of 17 steps in 15 minutes. With the proofs in
-sequence after the other steps, CI on commit 7cdc2a6 had taken 21.5 minutes, 7.5 of them in the proofs.
+``make mutant-proofs`` runs 16 files (44 tasks, every must-fail task among them failing), side by side. In CI on a
+clean clone of commit ded502b, four at a time beside the other steps, the files took 1 to 99 s each, and 464 s for
+``window_location_mutant.sby``, 903 s in all, and CI passed 17 of 17 steps in 15 minutes. With the proofs in
+sequence after the other steps, CI on commit 7cdc2a6 had taken 21.5 minutes, 7.5 of them in the proofs. The walk
+queue lemma added a 17th file (58 tasks in all), run with two tasks of a file at a time. CI on a clean clone of
+commit 395b158 passed 17 of 17 steps in 15.5 minutes, the proofs taking 931 s beside the other steps (155 s for
+the walk queue lemma, 502 s for ``window_location_mutant.sby``).
 
 Not done
 --------
@@ -248,7 +261,7 @@ Not done
 - The case of the clock-gate force set for mutants 11, 4, 97 (98) and 95: the window lemma is undecided in three
   forms, and ``walker_read_force.sby`` assumes, without proof, that maintenance does not take the chain macro while
   the walker reads it.
-- Mutant 93 (94): the walk queue lemma and the window miter of the design against the mutant are undecided.
+- Mutant 93 (94): the window miter of the design against the mutant is undecided in its S4 query registers.
 - The proofs start from zeros, some with a modelled reset first, so start states in which the resetless registers
   differ from zero are not covered. ``clear_order_mutant.sby`` starts its resetless registers and the table
   arbitrary but equal, and ``walker_read_force.sby`` the walker's four read registers arbitrary in each copy.

@@ -82,8 +82,8 @@ Closed:
   faults), `montbard_ft_1250mhz` (31 checks, 18 of 18 faults) and `montbard_ft_1250mhz-revc` (32 checks, 2 of 2
   faults, `equiv` decided), with the project's final checks passed on all five, in 144 minutes. Later commits add
   a bench test, mutant proofs and documents, and change no RTL, constraint or layout script.
-- **CI** (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean clone of ded502b with an empty HOME in
-  15 minutes. It runs the quick sign-off groups of revisions A and C, the counter's unit bench, the flow through
+- **CI** (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean clone of 395b158 with an empty HOME in
+  16 minutes. It runs the quick sign-off groups of revisions A and C, the counter's unit bench, the flow through
   placement with its checks, the early sign-off, the equivalence proof, the idle-pin check, the 1.25 GHz grade's
   lock, design and placement checks, and the mutant proofs beside them. The views, the final checks and the
   revisions' layouts run in `make signoff`, on every design.
@@ -96,7 +96,7 @@ Open and known limits:
   clear's row order (95), are proved while the clock-gate force is low. With the force set, every piece but the
   window is proved, and the window lemma that joins them is undecided in three forms
   (`tests/cases/window_force.sby`, `window_unknown.sby`, `window_reservation.sby`). Mutant 93 (94) is proved up to
-  the walk queue lemma and its window miter, both undecided (`walk_queue_lemma.sby`, `walk_take_window.sby`).
+  its window miter, which is undecided in the S4 query registers (`walk_take_window.sby`).
   Sign-off's own check still counts mutant 27 as a survivor, since its proof has a time limit, and its default draw
   puts no mutant on revision C's changed lines (review rows M4, M6, M7).
 - A metal-only revision of the 1.25 GHz grade does not yet keep to M1 to M3 (Integration notes, Revisions).
