@@ -8,7 +8,7 @@ REVISION ?= b
 REVISION_VERSION ?= $(if $(filter c,$(REVISION)),3,2)
 REVISION_MANUFACTURER ?= 0
 REVISION_SCRIPT ?= flow/revision.tcl
-REVISION_PATCH = eco/revision_$(REVISION).patch
+REVISION_PATCH ?= eco/revision_$(REVISION).patch
 REVISION_BUILD ?= $(dir $(BUILD))rev$(REVISION)
 REVISION_SOURCE = $(REVISION_BUILD)/source
 REVISION_DESIGN ?= $(REVISION_SOURCE)/design.json
@@ -46,7 +46,7 @@ ifneq ($(abspath $(BUILD)),$(abspath $(REVISION_BUILD)))
 # that names the copy. Revision A's sources are never touched.
 $(REVISION_SOURCE)/design.json: $(REVISION_PATCH) scripts/revision_source.py design.json $(RTL_FILES) tb/montbard_ft_tb.sv \
 		$(wildcard doc/*.rst doc/*.toml)
-	$(PYTHON) scripts/revision_source.py --patch $(REVISION_PATCH) --out $(REVISION_SOURCE)
+	$(PYTHON) scripts/revision_source.py $(foreach patch,$(REVISION_PATCH),--patch $(patch)) --out $(REVISION_SOURCE)
 
 revision-source: $(REVISION_DESIGN)
 

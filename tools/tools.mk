@@ -14,7 +14,8 @@ VIEW_EXE = openroad
 EQUIVALENCE_EXE = eqcheck
 PYTHON = python3
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_FILE ?= design.json
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 NETLIST = $(BUILD)/synth/montbard_ft.v
 STAGES_DIR = $(BUILD)/synth/stages
 RESULTS = $(BUILD)/results/asap7/montbard_ft/base
