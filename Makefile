@@ -38,6 +38,11 @@ $(error GRADE is 1125 or 1250)
 endif
 export SDC_DIR
 
+# Revision D's sources are revision C's with its own patch applied after C's.
+ifeq ($(REVISION),d)
+REVISION_PATCH = eco/revision_c.patch eco/revision_d.patch
+endif
+
 include tools/tools.mk
 include model/model.mk
 include flow/power.mk
@@ -67,6 +72,23 @@ grade-1250-%:
 	$(GRADE_1250) $*
 
 .PHONY: grade-1250 revision-c
+
+# REVISION D
+# Revision D is built again from its patched RTL through the whole flow, in a folder of its own, by the same
+# scripts as revision A: make revd-place, revd-views, revd-signoff-grade and so on.
+REVD_BUILD = $(dir $(BUILD))revd
+REVD_SOURCE = $(REVD_BUILD)/source
+REVD = $(MAKE) --no-print-directory BUILD=$(REVD_BUILD) DESIGN_FILE=$(REVD_SOURCE)/design.json \
+	SIGNOFF_CONFIG=signoff/montbard_ft_revd.toml SIGNOFF_NAME=montbard_ft_revd RELEASED_DIR=views/revd \
+	TEST_ACCESS_FACTS=$(REVD_SOURCE)/doc/test_access.toml FINAL_TARGETS_RTL=$(REVD_SOURCE)/rtl/montbard_ft.sv
+
+revd-source:
+	$(MAKE) --no-print-directory revision-source REVISION=d REVISION_BUILD=$(REVD_BUILD)
+
+revd-%: revd-source
+	$(REVD) $*
+
+.PHONY: revd-source
 
 # RTL LINT
 lint:
@@ -194,10 +216,11 @@ revision-check-%: revision
 
 # Vt share, the M7 reservation and the IDCODE pairs of the routed design. A revision's placement is revision A's.
 FINAL_TARGETS_PLACED ?= $(RESULTS)/3_place.def
+FINAL_TARGETS_RTL ?= rtl/montbard_ft.sv
 
 check-final-targets: $(FINAL_TARGETS_PLACED) $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/check_final_targets.py --placed $(FINAL_TARGETS_PLACED) --final $(RESULTS)/6_final.def \
-		--chains $(REPORTS)/scan_chains.txt --rtl rtl/montbard_ft.sv
+		--chains $(REPORTS)/scan_chains.txt --rtl $(FINAL_TARGETS_RTL)
 
 # CONTINUOUS INTEGRATION
 ci:

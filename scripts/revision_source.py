@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the RTL, testbench and documents, apply a revision's patch to the copy, and write a design description
-that names the copied files."""
+"""Copy the RTL, testbench and documents, apply a revision's patches to the copy in order, and write a design
+description that names the copied files."""
 
 import argparse
 import json
@@ -13,7 +13,8 @@ COPIED = ["rtl", "tb", "doc", "models"]
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", type=Path, required=True)
+    parser.add_argument("--patch", type=Path, required=True, action="append",
+                        help="a patch, applied after those given before it")
     parser.add_argument("--out", type=Path, required=True, help="folder of the copy, inside the project")
     args = parser.parse_args()
 
@@ -27,11 +28,12 @@ def main():
     shutil.copy("design.json", args.out / "design.json")
 
     # A patch that does not apply in full stops here, with the copy left for inspection.
-    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(args.out),
-                             "-i", str(args.patch.resolve())], capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or list(args.out.rglob("*.rej")):
-        raise SystemExit("%s does not apply: %s" % (args.patch, result.stderr.strip()))
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(args.out),
+                                 "-i", str(patch.resolve())], capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or list(args.out.rglob("*.rej")):
+            raise SystemExit("%s does not apply: %s" % (patch, result.stderr.strip()))
 
     def moved(path):
         return str(args.out / path) if path.split("/")[0] in COPIED else path
@@ -42,7 +44,8 @@ def main():
     design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
     design["spec"] = moved(design["spec"])
     (args.out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print("%s: %d RTL files, patched by %s" % (args.out / "design.json", len(design["files"]), args.patch))
+    print("%s: %d RTL files, patched by %s" % (args.out / "design.json", len(design["files"]),
+                                              " then ".join(str(patch) for patch in args.patch)))
 
 
 if __name__ == "__main__":
