@@ -8,7 +8,19 @@ PYTHON ?= python3
 # folder of its own. Its mode constraints are the committed ones with its core period set ahead of them, written
 # into that folder with its design description and test facts whenever make reads this file.
 GRADE ?= 1125
-ifeq ($(GRADE),1125)
+ifeq ($(DESIGN_REVISION),d)
+BUILD ?= build/revd
+DESIGN_FILE = $(BUILD)/source/design.json
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error $(DESIGN_FILE) is missing: make revd-source writes it)
+endif
+SIGNOFF_CONFIG = signoff/montbard_ft_revd.toml
+SIGNOFF_NAME = montbard_ft_revd
+RELEASED_DIR = views/revd
+TEST_ACCESS_FACTS = $(BUILD)/source/doc/test_access.toml
+FINAL_TARGETS_RTL = $(BUILD)/source/rtl/montbard_ft.sv
+SDC_DIR = constraints
+else ifeq ($(GRADE),1125)
 BUILD ?= build/flow
 SDC_DIR = constraints
 SIGNOFF_CONFIG = signoff/montbard_ft.toml
@@ -75,18 +87,15 @@ grade-1250-%:
 
 # REVISION D
 # Revision D is built again from its patched RTL through the whole flow, in a folder of its own, by the same
-# scripts as revision A: make revd-place, revd-views, revd-signoff-grade and so on.
+# scripts as revision A. make revd-<target> writes the patched copy and then makes the target there (revd-place,
+# revd-views, revd-signoff-grade); DESIGN_REVISION=d makes a target on a copy that is already written.
 REVD_BUILD = $(dir $(BUILD))revd
-REVD_SOURCE = $(REVD_BUILD)/source
-REVD = $(MAKE) --no-print-directory BUILD=$(REVD_BUILD) DESIGN_FILE=$(REVD_SOURCE)/design.json \
-	SIGNOFF_CONFIG=signoff/montbard_ft_revd.toml SIGNOFF_NAME=montbard_ft_revd RELEASED_DIR=views/revd \
-	TEST_ACCESS_FACTS=$(REVD_SOURCE)/doc/test_access.toml FINAL_TARGETS_RTL=$(REVD_SOURCE)/rtl/montbard_ft.sv
 
 revd-source:
 	$(MAKE) --no-print-directory revision-source REVISION=d REVISION_BUILD=$(REVD_BUILD)
 
 revd-%: revd-source
-	$(REVD) $*
+	$(MAKE) --no-print-directory DESIGN_REVISION=d BUILD=$(REVD_BUILD) $*
 
 .PHONY: revd-source
 
