@@ -99,9 +99,9 @@ set macro_tolerance 6.0
 
 set pins {}
 foreach entry $::macro_clock_pins {
-    lassign $entry name net_name
+    lassign $entry name terminal net_name
     if {$net_name ne "clk"} { error "macro $name is clocked by $net_name, not by clk" }
-    set iterm [[$block findInst $name] findITerm clk]
+    set iterm [[$block findInst $name] findITerm $terminal]
     lassign [::pin_centre $iterm] x y
     lappend pins [list $x $y $iterm]
 }
