@@ -102,7 +102,7 @@ revd-%: revd-source
 # RTL LINT
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module montbard_ft \
-		$(RTL_FILES) models/ICGx1_ASAP7_75t_R.sv models/TIEHIx1_ASAP7_75t_R.sv models/TIELOx1_ASAP7_75t_R.sv \
+		$(RTL_FILES) models/ICGx1_ASAP7_75t_R.sv models/ICGx8DC_ASAP7_75t_R.sv models/TIEHIx1_ASAP7_75t_R.sv models/TIELOx1_ASAP7_75t_R.sv \
 		models/fakeram_256x128.sv
 
 # REFERENCE MODEL

@@ -1,3 +1,15 @@
+diff --git a/design.json b/design.json
+index dc70690..341c639 100644
+--- a/design.json
++++ b/design.json
+@@ -5,6 +5,7 @@
+     "rtl/ft_sync2.sv",
+     "rtl/ft_reset_sync.sv",
+     "rtl/ft_icg.sv",
++    "rtl/ft_icg_macro.sv",
+     "rtl/ft_counter.sv",
+     "rtl/ft_stage_reg.sv",
+     "rtl/ft_input_stage.sv",
 diff --git a/doc/test_access.toml b/doc/test_access.toml
 index b424d72..0d875c6 100644
 --- a/doc/test_access.toml
@@ -11,8 +23,30 @@ index b424d72..0d875c6 100644
  ]
  
  [tap.registers.BYPASS]
+diff --git a/rtl/ft_icg_macro.sv b/rtl/ft_icg_macro.sv
+new file mode 100644
+index 0000000..7d43dc8
+--- /dev/null
++++ b/rtl/ft_icg_macro.sv
+@@ -0,0 +1,16 @@
++// Clock gate wrapper for a macro's clock pin, whose load needs the strongest gate of the library.
++module ft_icg_macro (
++  input  logic clk,
++  input  logic enable,
++  input  logic test_enable,
++  output logic gclk
++);
++
++  ICGx8DC_ASAP7_75t_R u_cell (
++    .CLK  (clk),
++    .ENA  (enable),
++    .SE   (test_enable),
++    .GCLK (gclk)
++  );
++
++endmodule
 diff --git a/rtl/ft_ram_wrap.sv b/rtl/ft_ram_wrap.sv
-index 0efb62d..670069a 100644
+index 0efb62d..01c5f42 100644
 --- a/rtl/ft_ram_wrap.sv
 +++ b/rtl/ft_ram_wrap.sv
 @@ -2,6 +2,7 @@
@@ -36,7 +70,7 @@ index 0efb62d..670069a 100644
  
    // MACRO
 +  // The macro takes power at every clock edge, enabled or not, so its clock is gated by its own chip enable.
-+  ft_icg u_macro_icg (
++  ft_icg_macro u_macro_icg (
 +    .clk        (clk),
 +    .enable     (macro_ce),
 +    .test_enable(scan_en | cg_force),
