@@ -67,8 +67,10 @@ include flow/power.mk
 GRADE_1250_BUILD = $(dir $(BUILD))g1250
 GRADE_1250 = $(MAKE) --no-print-directory GRADE=1250 BUILD=$(GRADE_1250_BUILD)
 
-ifeq ($(GRADE),1125)
-all: views $(RESULTS)/3_place.def revision revision-c grade-1250
+ifeq ($(DESIGN_REVISION),d)
+all: views $(RESULTS)/3_place.def
+else ifeq ($(GRADE),1125)
+all: views $(RESULTS)/3_place.def revision revision-c grade-1250 revd-all
 else
 all: views $(RESULTS)/3_place.def revision-c
 endif
@@ -178,14 +180,15 @@ signoff-rebuilt: views
 # if any failed. A release run also plants the faults that need the routed build, and allows no open item.
 SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-floorplan check-final-targets \
-	check-views-sdc check-timing-model idle-x-check
+	check-views-sdc check-timing-model $(if $(filter d,$(DESIGN_REVISION)),,idle-x-check)
 
 # The revision's checks run on its own build folder. Its floorplan is revision A's, since the frozen check holds
 # every cell and every layer above M3 to revision A's.
 REVISION_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-final-targets \
 	check-views-sdc check-timing-model
 
-# One grade's sign-off and the project's checks of its final design
+# One grade's sign-off and the project's checks of its final design. The idle-X check simulates revision A's RTL,
+# so revision D's build skips it.
 signoff-grade: views $(RESULTS)/3_place.def
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed=1; \
@@ -205,8 +208,10 @@ signoff-revision: revision
 	done; \
 	exit $$failed
 
-# Both grades and their revisions
-ifeq ($(GRADE),1125)
+# Both grades, their revisions and revision D
+ifeq ($(DESIGN_REVISION),d)
+signoff: signoff-grade
+else ifeq ($(GRADE),1125)
 signoff: all
 	failed=0; \
 	$(MAKE) --no-print-directory signoff-grade || failed=1; \
@@ -214,6 +219,7 @@ signoff: all
 	$(MAKE) --no-print-directory signoff-revision REVISION=c || failed=1; \
 	$(GRADE_1250) signoff-grade || failed=1; \
 	$(GRADE_1250) signoff-revision REVISION=c || failed=1; \
+	$(MAKE) --no-print-directory revd-signoff-grade || failed=1; \
 	exit $$failed
 else
 signoff: signoff-grade
