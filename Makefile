@@ -117,7 +117,8 @@ test-model:
 counter-unit: revision-source
 	rm -rf $(REVISION_BUILD)/counter_unit
 	verilator --binary --timing -Wno-fatal --top-module ft_counter_tb -Mdir $(REVISION_BUILD)/counter_unit \
-		$(REVISION_SOURCE)/rtl/ft_counter.sv $(REVISION_SOURCE)/tb/ft_counter_tb.sv > $(REVISION_BUILD)/counter_unit.log 2>&1 \
+		$(REVISION_SOURCE)/rtl/ft_icg.sv models/ICGx1_ASAP7_75t_R.sv $(REVISION_SOURCE)/rtl/ft_counter.sv \
+		$(REVISION_SOURCE)/tb/ft_counter_tb.sv > $(REVISION_BUILD)/counter_unit.log 2>&1 \
 		|| (tail -20 $(REVISION_BUILD)/counter_unit.log; exit 1)
 	$(REVISION_BUILD)/counter_unit/Vft_counter_tb > $(REVISION_BUILD)/counter_unit/run.log 2>&1; \
 		grep -E '^UNIT (PASS|FAIL)' $(REVISION_BUILD)/counter_unit/run.log; \

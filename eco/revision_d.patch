@@ -10,6 +10,71 @@ index dc70690..341c639 100644
      "rtl/ft_counter.sv",
      "rtl/ft_stage_reg.sv",
      "rtl/ft_input_stage.sv",
+diff --git a/doc/interface.rst b/doc/interface.rst
+index ac55c9b..63823f5 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -558,8 +558,9 @@ performed there. The counter restarts and the count never reaches the bus, so th
+ lost. Software must treat an APB reset as a gap in its statistics.
+ 
+ Software tells this revision from revisions A and B by reading an alias. Revisions A and B end the read with
+-``apb_pslverr``, because the address is not in their map, and revision C returns a count. The IDCODE version (section
+-TAP) tells the revision to a tester, but the TAP is not reachable from software.
++``apb_pslverr``, because the address is not in their map, and revisions C and D return a count. Revision D answers
++exactly as revision C at every port and register, so software cannot tell the two apart. The IDCODE version
++(section TAP) tells the revision to a tester, but the TAP is not reachable from software.
+ 
+ Rows and indirect access
+ ~~~~~~~~~~~~~~~~~~~~~~~~
+@@ -600,8 +601,8 @@ while it is low. Test-Logic-Reset selects IDCODE.
+    * - ``4'b0001``
+      - IDCODE
+      - 32 bits, ``{version[3:0], 16'h4d46, manufacturer[10:0], 1'b1}``. Version and manufacturer are programmable
+-       in metal (Specification, section Identification code). This revision reads ``32'h34d46001``: revision C,
+-       version 3, manufacturer 0.
++       in metal (Specification, section Identification code). This revision reads ``32'h44d46001``: revision D,
++       version 4, manufacturer 0.
+    * - ``4'b1000``
+      - BIST_CTRL
+      - 12 bits, below
+@@ -672,7 +673,8 @@ so a capture taken while BIST runs may mix old and new bits. They are consistent
+ 
+ The clock-gate force is for debug of the clock network. APB, indirect access and BIST work with it set. It must be
+ set only while ``STATUS.idle`` is 1, with ``CTRL.enable`` at 0 or ``CTRL.pause`` at 1, and no request is accepted
+-until it is cleared again.
++until it is cleared again. The seeds, counters, configuration, indirect data and table rows keep their values while
++it is set, and traffic may start once it is cleared.
+ 
+ Resets
+ ------
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 1bc7fb6..6310a8e 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -501,8 +501,8 @@ because the block is delivered hardened and a chip that places its GDS cannot se
+ 
+ Each of these 15 bits comes from its own pair of kit tie cells, ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``,
+ in a wrapper ``ft_id_bit``. The bit's net sits on the cell that gives its value, and the other cell's output is left
+-on a net of its own with no load. The RTL parameters ``IDCODE_VERSION`` (3) and ``IDCODE_MANUFACTURER`` (0) choose
+-the cell of each pair when the block is built, so revision C reads ``32'h34d46001``. Synthesis keeps both
++on a net of its own with no load. The RTL parameters ``IDCODE_VERSION`` (4) and ``IDCODE_MANUFACTURER`` (0) choose
++the cell of each pair when the block is built, so revision D reads ``32'h44d46001``. Synthesis keeps both
+ cells of every pair (dont_touch), and the capture logic is the only load of a bit's net. No other constant shares
+ these nets, since synthesis cannot see through the cells.
+ 
+diff --git a/doc/test_access.rst b/doc/test_access.rst
+index c0301e0..d3585d7 100644
+--- a/doc/test_access.rst
++++ b/doc/test_access.rst
+@@ -174,7 +174,7 @@ changes on the falling edge, is valid from 12 ns. The registers read from the fi
+    * - ``0001``, selected by Test-Logic-Reset
+      - IDCODE
+      - 32
+-     - ``0x34d46001`` (revision C: version 3, manufacturer 0)
++     - ``0x44d46001`` (revision D: version 4, manufacturer 0)
+    * - ``1000``
+      - BIST_CTRL
+      - 12
 diff --git a/doc/test_access.toml b/doc/test_access.toml
 index b424d72..0d875c6 100644
 --- a/doc/test_access.toml
@@ -23,6 +88,112 @@ index b424d72..0d875c6 100644
  ]
  
  [tap.registers.BYPASS]
+diff --git a/rtl/ft_apb_core.sv b/rtl/ft_apb_core.sv
+index e1c4c94..facc201 100644
+--- a/rtl/ft_apb_core.sv
++++ b/rtl/ft_apb_core.sv
+@@ -2,6 +2,8 @@
+ module ft_apb_core (
+   input  logic        clk,
+   input  logic        rst,
++  input  logic        scan_en,
++  input  logic        cg_force,
+   input  logic        cmd_req,
+   input  logic [11:0] cmd_addr,
+   input  logic [31:0] cmd_wdata,
+@@ -18,6 +20,7 @@ module ft_apb_core (
+ );
+ 
+   logic req_seen;
++  logic result_clk;
+ 
+   ft_sync2 u_req_sync (
+     .clk (clk),
+@@ -44,9 +47,17 @@ module ft_apb_core (
+     end
+   end
+ 
++  // RESULT
++  ft_icg u_result_icg (
++    .clk        (clk),
++    .enable     (rst | reg_access),
++    .test_enable(scan_en | cg_force),
++    .gclk       (result_clk)
++  );
++
+   // The core reset leaves the result alone, because the APB side may still be taking it through its
+   // acknowledge synchronizer when the acknowledge is cleared.
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge result_clk) begin
+     if (reg_access) begin
+       cmd_rdata <= reg_rdata;
+       cmd_err <= reg_err;
+diff --git a/rtl/ft_counter.sv b/rtl/ft_counter.sv
+index c5b026e..8f6d021 100644
+--- a/rtl/ft_counter.sv
++++ b/rtl/ft_counter.sv
+@@ -1,21 +1,56 @@
+ // Saturating 32-bit event counter.
+ module ft_counter (
+   input  logic        clk,
++  input  logic        test_enable,
+   input  logic        rst,
+   input  logic        clear,
+-  input  logic        restart,     // clearing read
++  input  logic        restart,         // clearing read
++  input  logic        restart_hint,    // registered superset of restart
+   input  logic        increment,
++  input  logic        increment_hint,  // registered superset of increment
++  // The low and upper bits are clocked apart and keep their single register name.
++  /* verilator lint_off MULTIDRIVEN */
+   output logic [31:0] value
++  /* verilator lint_on MULTIDRIVEN */
+ );
+ 
+-  always_ff @(posedge clk) begin
++  localparam int LOW_BITS = 4;
++
++  logic [31:0] next_value;
++  logic        upper_enable;
++  logic        upper_clk;
++
++  // NEXT COUNT
++  always_comb begin
++    next_value = value;
+     if (rst || clear) begin
+-      value <= '0;
++      next_value = '0;
+     end else if (restart) begin
+-      value <= {31'd0, increment};
++      next_value = {31'd0, increment};
+     end else if (increment && value != '1) begin
+-      value <= value + 32'd1;
++      next_value = value + 32'd1;
+     end
+   end
+ 
++  // LOW BITS
++  always_ff @(posedge clk) begin
++    value[LOW_BITS-1:0] <= next_value[LOW_BITS-1:0];
++  end
++
++  // UPPER BITS
++  // The upper bits move only on a carry out of the low bits or on a load to zero. The gate takes the hints
++  // rather than the exact increment and restart, which are late or reach back to the request and APB pins.
++  assign upper_enable = rst | clear | restart_hint | (&value[LOW_BITS-1:0] & increment_hint);
++
++  ft_icg u_upper_icg (
++    .clk        (clk),
++    .enable     (upper_enable),
++    .test_enable(test_enable),
++    .gclk       (upper_clk)
++  );
++
++  always_ff @(posedge upper_clk) begin
++    value[31:LOW_BITS] <= next_value[31:LOW_BITS];
++  end
++
+ endmodule
 diff --git a/rtl/ft_icg_macro.sv b/rtl/ft_icg_macro.sv
 new file mode 100644
 index 0000000..7d43dc8
@@ -45,6 +216,121 @@ index 0000000..7d43dc8
 +  );
 +
 +endmodule
+diff --git a/rtl/ft_maint.sv b/rtl/ft_maint.sv
+index dcd9847..0670c5d 100644
+--- a/rtl/ft_maint.sv
++++ b/rtl/ft_maint.sv
+@@ -2,6 +2,8 @@
+ module ft_maint (
+   input  logic             clk,
+   input  logic             rst,
++  input  logic             scan_en,
++  input  logic             cg_force,
+   input  logic             clear_req,
+   input  logic             bist_req,
+   input  logic             entry_req,
+@@ -9,7 +11,10 @@ module ft_maint (
+   input  logic [3:0]       entry_macro,
+   input  logic [7:0]       entry_row,
+   input  logic [127:0]     entry_wdata,
++  // Each word of the read and write data has a gate of its own, and the vectors keep their register names.
++  /* verilator lint_off MULTIDRIVEN */
+   output logic [127:0]     entry_rdata,
++  /* verilator lint_on MULTIDRIVEN */
+   output logic             entry_done,
+   output logic             entry_busy,
+   output logic             hold_accept,
+@@ -23,7 +28,9 @@ module ft_maint (
+   output logic [8:0]       maint_ce,
+   output logic [8:0]       maint_we,
+   output logic [7:0]       maint_addr,
++  /* verilator lint_off MULTIDRIVEN */
+   output logic [127:0]     maint_wdata,
++  /* verilator lint_on MULTIDRIVEN */
+   output logic             bist_pattern_en,
+   output logic [1:0]       bist_pattern,
+   output logic             bist_compare,
+@@ -65,6 +72,9 @@ module ft_maint (
+   logic       march_write;
+   logic [7:0] march_addr;
+   logic [1:0] march_pattern;
++  logic       test_enable;
++  logic       capture_enable;
++  logic       write_pending;
+ 
+   // QUIESCE
+   // Acceptance has been held for four cycles before pipe_idle is trusted, which covers the registered
+@@ -238,10 +248,30 @@ module ft_maint (
+       maint_addr <= command_row;
+     end
+ 
+-    maint_wdata <= start_entry && command_write ? entry_wdata : '0;
+     bist_pattern <= march_pattern;
+   end
+ 
++  // WRITE DATA
++  // The register is loaded in every cycle, but it changes only when a write starts or when a nonzero word
++  // returns to zero. Each gate opens on a pending write and while its own word is nonzero.
++  assign test_enable = scan_en | cg_force;
++  assign write_pending = entry_pending & command_write;
++
++  for (genvar part = 0; part < 4; part++) begin : g_write_data
++    logic write_clk;
++
++    ft_icg u_icg (
++      .clk        (clk),
++      .enable     (rst | write_pending | (|maint_wdata[32*part +: 32])),
++      .test_enable(test_enable),
++      .gclk       (write_clk)
++    );
++
++    always_ff @(posedge write_clk) begin
++      maint_wdata[32*part +: 32] <= start_entry && command_write ? entry_wdata[32*part +: 32] : '0;
++    end
++  end
++
+   // BIST RESULT
+   always_ff @(posedge clk) begin
+     bist_clear <= rst || accept_bist;
+@@ -263,14 +293,33 @@ module ft_maint (
+ 
+   always_ff @(posedge clk) begin
+     if (state == ENTRY_CAPTURE) begin
+-      for (int macro = 0; macro < 9; macro++) begin
+-        if (command_macro == 4'(macro)) begin
+-          entry_rdata <= ram_rdata[128*macro +: 128];
+-        end
+-      end
+       bitmap_index <= command_row;
+       bitmap_valid <= entry_wdata[104];
+     end
+   end
+ 
++  // READ DATA
++  assign capture_enable = rst | state == ENTRY_CAPTURE;
++
++  for (genvar part = 0; part < 4; part++) begin : g_read_data
++    logic read_clk;
++
++    ft_icg u_icg (
++      .clk        (clk),
++      .enable     (capture_enable),
++      .test_enable(test_enable),
++      .gclk       (read_clk)
++    );
++
++    always_ff @(posedge read_clk) begin
++      if (state == ENTRY_CAPTURE) begin
++        for (int macro = 0; macro < 9; macro++) begin
++          if (command_macro == 4'(macro)) begin
++            entry_rdata[32*part +: 32] <= ram_rdata[128*macro + 32*part +: 32];
++          end
++        end
++      end
++    end
++  end
++
+ endmodule
 diff --git a/rtl/ft_ram_wrap.sv b/rtl/ft_ram_wrap.sv
 index 0efb62d..01c5f42 100644
 --- a/rtl/ft_ram_wrap.sv
@@ -87,8 +373,174 @@ index 0efb62d..01c5f42 100644
      .ce_in   (macro_ce)
    );
  
+diff --git a/rtl/ft_regfile.sv b/rtl/ft_regfile.sv
+index 9d5511f..33b49e7 100644
+--- a/rtl/ft_regfile.sv
++++ b/rtl/ft_regfile.sv
+@@ -2,6 +2,8 @@
+ module ft_regfile (
+   input  logic         clk,
+   input  logic         rst,
++  input  logic         scan_en,
++  input  logic         cg_force,
+   input  logic         reg_access,
+   input  logic [11:0]  reg_addr,
+   input  logic [31:0]  reg_wdata,
+@@ -10,14 +12,19 @@ module ft_regfile (
+   output logic         reg_err,
+   output logic         cfg_enable,
+   output logic         cfg_pause,
++  // Each word of the seeds and data has a gate of its own, and the vectors keep their register names.
++  /* verilator lint_off MULTIDRIVEN */
+   output logic [511:0] cfg_seed,
++  /* verilator lint_on MULTIDRIVEN */
+   output logic         clear_req,
+   output logic         bist_apb_req,
+   output logic         entry_req,
+   output logic         entry_write,
+   output logic [3:0]   entry_macro,
+   output logic [7:0]   entry_row,
++  /* verilator lint_off MULTIDRIVEN */
+   output logic [127:0] entry_wdata,
++  /* verilator lint_on MULTIDRIVEN */
+   input  logic [127:0] entry_rdata,
+   input  logic         entry_done,
+   input  logic         entry_busy,
+@@ -80,6 +87,11 @@ module ft_regfile (
+   logic [COUNTERS-1:0] count_increment;
+   logic [COUNTERS-1:0] count_restart;
+   logic [31:0]         count_value [COUNTERS];
++  logic [COUNTERS-1:0] count_hint;
++  logic                test_enable;
++  logic                seed_enable;
++  logic                data_enable;
++  logic                data_capture;
+ 
+   assign word = reg_addr[11:2];
+   assign seed_word = 4'(word - ADDR_SEED_FIRST);
+@@ -133,21 +145,41 @@ module ft_regfile (
+   assign write_ok = reg_access && reg_write && !reg_err;
+ 
+   // CONTROL
+-  // Seed and data words are written through a decode against constant word numbers. A variable index
+-  // becomes a shift by a negative offset in the netlist, which some simulators read as no shift.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       cfg_enable <= 1'b0;
+       cfg_pause <= 1'b0;
+-      cfg_seed <= DEFAULT_SEED;
+     end else if (write_ok && word == ADDR_CTRL) begin
+       cfg_enable <= reg_wdata[0];
+       cfg_pause <= reg_wdata[1];
+-    end else if (write_ok && is_seed) begin
+-      for (int part = 0; part < 16; part++) begin
+-        if (seed_word == 4'(part)) begin
+-          cfg_seed[32*part +: 32] <= reg_wdata;
+-        end
++    end
++  end
++
++  // CLOCK GATES
++  // Every write and clearing read takes reg_access, so the gates open on it and on reset. The address and
++  // write flag come from the APB clock and stay off the enables.
++  assign test_enable = scan_en | cg_force;
++  assign seed_enable = rst | reg_access;
++  assign data_enable = rst | reg_access | entry_done;
++
++  // SEEDS
++  // Seed and data words are written through a decode against constant word numbers. A variable index
++  // becomes a shift by a negative offset in the netlist, which some simulators read as no shift.
++  for (genvar part = 0; part < 16; part++) begin : g_seed
++    logic seed_clk;
++
++    ft_icg u_icg (
++      .clk        (clk),
++      .enable     (seed_enable),
++      .test_enable(test_enable),
++      .gclk       (seed_clk)
++    );
++
++    always_ff @(posedge seed_clk) begin
++      if (rst) begin
++        cfg_seed[32*part +: 32] <= DEFAULT_SEED[32*part +: 32];
++      end else if (write_ok && is_seed && seed_word == 4'(part)) begin
++        cfg_seed[32*part +: 32] <= reg_wdata;
+       end
+     end
+   end
+@@ -183,18 +215,33 @@ module ft_regfile (
+     if (rst) begin
+       entry_macro <= 4'd0;
+       entry_row <= 8'd0;
+-      entry_wdata <= '0;
+     end else if (write_ok && word == ADDR_ENTRY_SEL) begin
+       entry_macro <= reg_wdata[3:0];
+       entry_row <= reg_wdata[15:8];
+-    end else if (write_ok && is_data) begin
+-      for (int part = 0; part < 4; part++) begin
+-        if (data_word == 2'(part)) begin
+-          entry_wdata[32*part +: 32] <= reg_wdata;
+-        end
++    end
++  end
++
++  // Read data is captured unless a selection write comes in the same cycle.
++  assign data_capture = entry_done && !entry_write && !(write_ok && word == ADDR_ENTRY_SEL);
++
++  for (genvar part = 0; part < 4; part++) begin : g_data
++    logic data_clk;
++
++    ft_icg u_icg (
++      .clk        (clk),
++      .enable     (data_enable),
++      .test_enable(test_enable),
++      .gclk       (data_clk)
++    );
++
++    always_ff @(posedge data_clk) begin
++      if (rst) begin
++        entry_wdata[32*part +: 32] <= '0;
++      end else if (write_ok && is_data && data_word == 2'(part)) begin
++        entry_wdata[32*part +: 32] <= reg_wdata;
++      end else if (data_capture) begin
++        entry_wdata[32*part +: 32] <= entry_rdata[32*part +: 32];
+       end
+-    end else if (entry_done && !entry_write) begin
+-      entry_wdata <= entry_rdata;
+     end
+   end
+ 
+@@ -206,14 +253,22 @@ module ft_regfile (
+     assign count_restart[index] = reg_access && !reg_write && is_count_rc && count_index == 3'(index);
+   end
+ 
++  // The upper bits' gates take an increment from registers. The ready register stands for a lookup, whose
++  // increment carries req_valid. Spills and chain steps are decided late in S5 and the walker, so their gates
++  // open whenever the low bits are all ones.
++  assign count_hint = {inc_window_stall, 1'b1, inc_full, 1'b1, inc_learn, inc_hit, accepting};
++
+   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+     ft_counter u_counter (
+-      .clk       (clk),
+-      .rst       (rst),
+-      .clear     (counter_clear),
+-      .restart   (count_restart[index]),
+-      .increment (count_increment[index]),
+-      .value     (count_value[index])
++      .clk           (clk),
++      .test_enable   (test_enable),
++      .rst           (rst),
++      .clear         (counter_clear),
++      .restart       (count_restart[index]),
++      .restart_hint  (reg_access),
++      .increment     (count_increment[index]),
++      .increment_hint(count_hint[index]),
++      .value         (count_value[index])
+     );
+   end
+ 
 diff --git a/rtl/montbard_ft.sv b/rtl/montbard_ft.sv
-index d5a2b99..43d3bc7 100644
+index d5a2b99..8b41fc1 100644
 --- a/rtl/montbard_ft.sv
 +++ b/rtl/montbard_ft.sv
 @@ -4,7 +4,7 @@ module montbard_ft
@@ -100,7 +552,50 @@ index d5a2b99..43d3bc7 100644
    parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
  ) (
    input  logic        clk,
-@@ -369,6 +369,7 @@ module montbard_ft
+@@ -71,6 +71,7 @@ module montbard_ft
+   logic        reg_write;
+   logic [31:0] reg_rdata;
+   logic        reg_err;
++  logic        scan_cg_force;
+ 
+   ft_apb_if u_apb_if (
+     .apb_pclk   (apb_pclk),
+@@ -96,6 +97,8 @@ module montbard_ft
+   ft_apb_core u_apb_core (
+     .clk       (clk),
+     .rst       (core_rst),
++    .scan_en   (scan_en),
++    .cg_force  (scan_cg_force),
+     .cmd_req   (cmd_req),
+     .cmd_addr  (cmd_addr),
+     .cmd_wdata (cmd_wdata),
+@@ -131,7 +134,6 @@ module montbard_ft
+   logic         bist_done;
+   logic [8:0]   bist_fail;
+   logic         scan_req_hold;
+-  logic         scan_cg_force;
+   logic         pipe_idle;
+   logic [5:0]   window_used;
+   logic [8:0]   chain_free;
+@@ -146,6 +148,8 @@ module montbard_ft
+   ft_regfile u_regfile (
+     .clk             (clk),
+     .rst             (core_rst),
++    .scan_en         (scan_en),
++    .cg_force        (scan_cg_force),
+     .reg_access      (reg_access),
+     .reg_addr        (reg_addr),
+     .reg_wdata       (reg_wdata),
+@@ -276,6 +280,8 @@ module montbard_ft
+   ft_maint u_maint (
+     .clk            (clk),
+     .rst            (core_rst),
++    .scan_en        (scan_en),
++    .cg_force       (scan_cg_force),
+     .clear_req      (clear_req),
+     .bist_req       (bist_req),
+     .entry_req      (entry_req),
+@@ -369,6 +375,7 @@ module montbard_ft
    ft_ram_wrap u_table0_way0 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -108,7 +603,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[0]),
      .func_we        (func_we[0]),
      .func_addr      (func_addr[0*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -389,6 +390,7 @@ module montbard_ft
+@@ -389,6 +396,7 @@ module montbard_ft
    ft_ram_wrap u_table0_way1 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -116,7 +611,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[1]),
      .func_we        (func_we[1]),
      .func_addr      (func_addr[1*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -409,6 +411,7 @@ module montbard_ft
+@@ -409,6 +417,7 @@ module montbard_ft
    ft_ram_wrap u_table1_way0 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -124,7 +619,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[2]),
      .func_we        (func_we[2]),
      .func_addr      (func_addr[2*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -429,6 +432,7 @@ module montbard_ft
+@@ -429,6 +438,7 @@ module montbard_ft
    ft_ram_wrap u_table1_way1 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -132,7 +627,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[3]),
      .func_we        (func_we[3]),
      .func_addr      (func_addr[3*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -449,6 +453,7 @@ module montbard_ft
+@@ -449,6 +459,7 @@ module montbard_ft
    ft_ram_wrap u_table2_way0 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -140,7 +635,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[4]),
      .func_we        (func_we[4]),
      .func_addr      (func_addr[4*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -469,6 +474,7 @@ module montbard_ft
+@@ -469,6 +480,7 @@ module montbard_ft
    ft_ram_wrap u_table2_way1 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -148,7 +643,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[5]),
      .func_we        (func_we[5]),
      .func_addr      (func_addr[5*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -489,6 +495,7 @@ module montbard_ft
+@@ -489,6 +501,7 @@ module montbard_ft
    ft_ram_wrap u_table3_way0 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -156,7 +651,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[6]),
      .func_we        (func_we[6]),
      .func_addr      (func_addr[6*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -509,6 +516,7 @@ module montbard_ft
+@@ -509,6 +522,7 @@ module montbard_ft
    ft_ram_wrap u_table3_way1 (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -164,7 +659,7 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[7]),
      .func_we        (func_we[7]),
      .func_addr      (func_addr[7*BUCKET_WIDTH +: BUCKET_WIDTH]),
-@@ -529,6 +537,7 @@ module montbard_ft
+@@ -529,6 +543,7 @@ module montbard_ft
    ft_ram_wrap u_chain (
      .clk            (clk),
      .scan_en        (scan_en),
@@ -172,6 +667,76 @@ index d5a2b99..43d3bc7 100644
      .func_ce        (func_ce[8]),
      .func_we        (func_we[8]),
      .func_addr      (func_addr[8*BUCKET_WIDTH +: BUCKET_WIDTH]),
+diff --git a/tb/ft_counter_tb.sv b/tb/ft_counter_tb.sv
+index a43f823..d996573 100644
+--- a/tb/ft_counter_tb.sv
++++ b/tb/ft_counter_tb.sv
+@@ -7,16 +7,28 @@ module ft_counter_tb;
+   logic clear = 1'b0;
+   logic restart = 1'b0;
+   logic increment = 1'b0;
++  logic test_enable = 1'b0;
++  logic open_hint = 1'b0;
++  logic restart_hint;
++  logic increment_hint;
+   logic [31:0] value;
+   int errors = 0;
+ 
++  // The hints are the exact events unless open_hint widens them, which is the narrowest gate the counter must
++  // work with.
++  assign restart_hint = restart | open_hint;
++  assign increment_hint = increment | open_hint;
++
+   ft_counter dut (
+-    .clk      (clk),
+-    .rst      (rst),
+-    .clear    (clear),
+-    .restart  (restart),
+-    .increment(increment),
+-    .value    (value)
++    .clk           (clk),
++    .test_enable   (test_enable),
++    .rst           (rst),
++    .clear         (clear),
++    .restart       (restart),
++    .restart_hint  (restart_hint),
++    .increment     (increment),
++    .increment_hint(increment_hint),
++    .value         (value)
+   );
+ 
+   always #0.5 clk = ~clk;
+@@ -83,6 +95,30 @@ module ft_counter_tb;
+     start_at(32'hffff_fffe);
+     step(1'b0, 1'b0, 1'b1, 1'b1, 32'hffff_fffe, 32'h1, "clearing read one below the top with an increment");
+ 
++    // CARRY INTO THE GATED BITS
++    start_at(32'h0000_000f);
++    step(1'b0, 1'b0, 1'b0, 1'b1, 32'h0000_000f, 32'h0000_0010, "carry out of the low bits");
++    start_at(32'h1234_56ff);
++    step(1'b0, 1'b0, 1'b0, 1'b0, 32'h1234_56ff, 32'h1234_56ff, "idle with the low bits all ones");
++    step(1'b0, 1'b0, 1'b0, 1'b1, 32'h1234_56ff, 32'h1234_5700, "carry across two nibbles");
++    step(1'b0, 1'b0, 1'b1, 1'b0, 32'h1234_5700, 32'h0, "clearing read of the upper bits");
++    start_at(32'h0000_1234);
++    step(1'b0, 1'b1, 1'b0, 1'b0, 32'h0000_1234, 32'h0, "counter_clear alone");
++    start_at(32'h0000_1234);
++    step(1'b1, 1'b0, 1'b0, 1'b0, 32'h0000_1234, 32'h0, "reset alone");
++
++    // GATE FORCED OPEN
++    // The gate opens in every cycle, and the count must move only on its own events.
++    test_enable = 1'b1;
++    open_hint = 1'b1;
++    start_at(32'h8765_432f);
++    step(1'b0, 1'b0, 1'b0, 1'b0, 32'h8765_432f, 32'h8765_432f, "idle with the gate forced open");
++    step(1'b0, 1'b0, 1'b0, 1'b1, 32'h8765_432f, 32'h8765_4330, "carry with the gate forced open");
++    step(1'b0, 1'b0, 1'b0, 1'b0, 32'h8765_4330, 32'h8765_4330, "idle after the carry");
++    step(1'b0, 1'b1, 1'b0, 1'b0, 32'h8765_4330, 32'h0, "counter_clear with the gate forced open");
++    test_enable = 1'b0;
++    open_hint = 1'b0;
++
+     // PRIORITY
+     start_at(32'h8000_0001);
+     step(1'b0, 1'b1, 1'b1, 1'b1, 32'h8000_0001, 32'h0, "counter_clear over a clearing read and an increment");
 diff --git a/tb/montbard_ft_tb.sv b/tb/montbard_ft_tb.sv
 index d1829c1..f90854f 100644
 --- a/tb/montbard_ft_tb.sv
