@@ -192,6 +192,22 @@ while {$offset + $macro_lead < -$macro_tolerance && $delays < 12} {
     estimate_parasitics -placement
     set previous $offset
     set offset [::branch_offset $scene]
+
+    # A faster tree leaves the branch between two steps of one delay buffer. Where MACRO_DELAY_CELLS is set, a
+    # delay buffer that overshoots the aim is tried as each of those cells, and the nearest is kept.
+    if {[info exists ::env(MACRO_DELAY_CELLS)] && $offset + $macro_lead > $macro_tolerance} {
+        set best [list BUFx4_ASAP7_75t_L $offset]
+        foreach master $::env(MACRO_DELAY_CELLS) {
+            $delay swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set trial [::branch_offset $scene]
+            if {abs($trial + $macro_lead) < abs([lindex $best 1] + $macro_lead)} { set best [list $master $trial] }
+        }
+        lassign $best master offset
+        $delay swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        puts [format "macro branch: last delay buffer %s, %.1f ps against the registers' mean" $master $offset]
+    }
     if {abs($offset + $macro_lead) > abs($previous + $macro_lead)} {
         [$centre findITerm A] disconnect
         [$centre findITerm A] connect $trunk

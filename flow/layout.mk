@@ -3,8 +3,19 @@
 # limit is the specification's clock slew, met at the slow corner. Only the three root nets get the double-spaced
 # rule: the window's 25 gated trees start where their gates stand together, and double spacing on their upper
 # levels crowded the gcells there (runs record Global routing, second part).
+#
+# Revision D builds its tree for power (CLOCK_TREE = power), and release 1.5.1's layouts keep their own tree.
+# The leaves aim at 37.5 ps of slew in place of 28 ps, so each drives more registers, and no root cell is named,
+# because the named one also went to the root of every gated tree.
+CLOCK_TREE ?= $(if $(filter d,$(DESIGN_REVISION)),power,release)
+ifeq ($(CLOCK_TREE),power)
+export CTS_ARGS = -buf_list {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L} -max_skew 30 -max_sink_slew 60 -load_ratio 0.6 -apply_ndr root_only
+export MACRO_DELAY_CELLS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+else
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
 	-root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_sink_slew 60 -load_ratio 0.45 -apply_ndr root_only
+endif
 
 # The tree is built without timing repair. The hooks hang the macros on their own branch, read the constraints
 # again so that the port budgets follow the tree, and then repair.
