@@ -128,6 +128,124 @@ index e1c4c94..facc201 100644
      if (reg_access) begin
        cmd_rdata <= reg_rdata;
        cmd_err <= reg_err;
+diff --git a/rtl/ft_chain_walker.sv b/rtl/ft_chain_walker.sv
+index 0fdb60f..c35eaf1 100644
+--- a/rtl/ft_chain_walker.sv
++++ b/rtl/ft_chain_walker.sv
+@@ -13,6 +13,7 @@ module ft_chain_walker
+   output slot_t    walker_slot,
+   output logic     walk_replay,
+   output logic     walk_finish,
++  output logic     walk_update,   // registered superset of take, replay and finish
+   input  key_t     walker_key,
+   input  tag_t     walker_tag,
+   input  logic     walker_learn,
+@@ -73,6 +74,10 @@ module ft_chain_walker
+   logic read_now;
+   bucket_t read_address;
+   logic read_clk;
++  logic deciding;
++  logic request_clk;
++  logic response_clk;
++  logic control_clk;
+ 
+   // CHAIN READ REGISTER
+   ft_icg u_read_icg (
+@@ -118,6 +123,34 @@ module ft_chain_walker
+   assign chain_wdata = chain_write_data;
+   assign chain_step = read_now & ~((state == WALK_COMPARE) & entry_hit);
+ 
++  // CLOCK GATES
++  // A walk finishes or replays only in the load and compare states. The control registers hold
++  // while the walker idles with nothing queued and a zero age, when a reset would not change them
++  // either. The reset still opens the gate, so that a reset from an unknown state loads them.
++  assign deciding = (state == WALK_LOAD) | (state == WALK_COMPARE);
++  assign walk_update = walk_take | deciding;
++
++  ft_icg u_request_icg (
++    .clk        (clk),
++    .enable     (state == WALK_LOAD),
++    .test_enable(test_enable),
++    .gclk       (request_clk)
++  );
++
++  ft_icg u_response_icg (
++    .clk        (clk),
++    .enable     (deciding),
++    .test_enable(test_enable),
++    .gclk       (response_clk)
++  );
++
++  ft_icg u_control_icg (
++    .clk        (clk),
++    .enable     (rst | ~idle | walk_valid | (response_age != 2'd0)),
++    .test_enable(test_enable),
++    .gclk       (control_clk)
++  );
++
+   // WALK
+   assign walk_take = (state == WALK_IDLE) & walk_valid & ~response_valid;
+   assign walker_slot = slot_q;
+@@ -139,7 +172,7 @@ module ft_chain_walker
+     endcase
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
+     if (rst) begin
+       state <= WALK_IDLE;
+     end else begin
+@@ -195,20 +228,20 @@ module ft_chain_walker
+   end
+ 
+   // REQUEST REGISTERS
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
+     if (walk_take) begin
+       slot_q <= walk_slot;
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge request_clk) begin
+     if (state == WALK_LOAD) begin
+       key_q <= walker_key;
+       tag_q <= walker_tag;
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
+     if (state == WALK_LOAD) begin
+       pointer_q <= walker_head.index;
+     end else if ((state == WALK_COMPARE) & ~entry_hit) begin
+@@ -230,7 +263,7 @@ module ft_chain_walker
+   end
+ 
+   // RESPONSE
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
+     if (rst) begin
+       response_valid <= 1'b0;
+     end else if (walk_finish) begin
+@@ -240,7 +273,7 @@ module ft_chain_walker
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge response_clk) begin
+     if (walk_finish) begin
+       response.learned <= 1'b0;
+       response.full <= 1'b0;
+@@ -257,7 +290,7 @@ module ft_chain_walker
+   end
+ 
+   // A response that finds no empty slot soon asks the input for a bubble.
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge control_clk) begin
+     if (rst | ~response_valid | response_taken) begin
+       response_age <= '0;
+     end else if (response_age != RESPONSE_WAIT + 2'd1) begin
 diff --git a/rtl/ft_counter.sv b/rtl/ft_counter.sv
 index c5b026e..8f6d021 100644
 --- a/rtl/ft_counter.sv
@@ -194,6 +312,109 @@ index c5b026e..8f6d021 100644
 +  end
 +
  endmodule
+diff --git a/rtl/ft_free_bitmap.sv b/rtl/ft_free_bitmap.sv
+index a0b0401..74e9537 100644
+--- a/rtl/ft_free_bitmap.sv
++++ b/rtl/ft_free_bitmap.sv
+@@ -4,7 +4,9 @@ module ft_free_bitmap
+ (
+   input  logic    clk,
+   input  logic    rst,
++  input  logic    test_enable,
+   input  logic    take,          // a spill takes the offered entry at this edge
++  input  logic    take_possible, // registered superset of take, for the clock gates
+   input  logic    bitmap_reset,  // every entry free, at the end of a clear
+   input  logic    bitmap_write,  // software wrote a chain row
+   input  bucket_t bitmap_index,
+@@ -27,6 +29,9 @@ module ft_free_bitmap
+   logic advance;
+   logic loaded;   // the bitmap holds a clear's result
+   logic settled;  // the group summaries follow the bitmap
++  logic search_clk;
++  logic offer_clk;
++  logic free_clk;
+ 
+   // The lowest set bit is found in each byte and then among the bytes, so that the search is two short
+   // priority chains in a row rather than one of 32.
+@@ -83,9 +88,33 @@ module ft_free_bitmap
+     end
+   end
+ 
++  // CLOCK GATES
++  // The search holds while an entry is offered and nothing can be taken. The offer and count
++  // also load at a reset, a clear, a software write and while the summaries settle.
++  ft_icg u_search_icg (
++    .clk        (clk),
++    .enable     (take_possible | ~offer_valid),
++    .test_enable(test_enable),
++    .gclk       (search_clk)
++  );
++
++  ft_icg u_offer_icg (
++    .clk        (clk),
++    .enable     (rst | bitmap_reset | bitmap_write | take_possible | ~offer_valid | ~settled),
++    .test_enable(test_enable),
++    .gclk       (offer_clk)
++  );
++
++  ft_icg u_free_icg (
++    .clk        (clk),
++    .enable     (bitmap_reset | bitmap_write | take_possible),
++    .test_enable(test_enable),
++    .gclk       (free_clk)
++  );
++
+   // After a clear or a software write the summaries are rebuilt for one cycle before an
+   // entry is offered.
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge offer_clk) begin
+     if (rst | bitmap_reset | bitmap_write) begin
+       settled <= 1'b0;
+     end else begin
+@@ -93,14 +122,14 @@ module ft_free_bitmap
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge search_clk) begin
+     if (advance) begin
+       group_any <= group_any_next;
+       group_low <= group_low_next;
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge offer_clk) begin
+     if (rst) begin
+       loaded <= 1'b0;
+     end else if (bitmap_reset) begin
+@@ -108,7 +137,7 @@ module ft_free_bitmap
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge offer_clk) begin
+     if (rst | bitmap_reset | bitmap_write) begin
+       offer_valid <= 1'b0;
+     end else if (advance & settled) begin
+@@ -118,7 +147,7 @@ module ft_free_bitmap
+   end
+ 
+   // BITMAP
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge free_clk) begin
+     if (bitmap_reset) begin
+       free_q <= '1;
+     end else if (bitmap_write) begin
+@@ -129,7 +158,7 @@ module ft_free_bitmap
+   end
+ 
+   // FREE COUNT
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge offer_clk) begin
+     if (rst) begin
+       free_count <= '0;
+     end else if (bitmap_reset) begin
 diff --git a/rtl/ft_icg_macro.sv b/rtl/ft_icg_macro.sv
 new file mode 100644
 index 0000000..7d43dc8
@@ -331,6 +552,92 @@ index dcd9847..0670c5d 100644
 +  end
 +
  endmodule
+diff --git a/rtl/ft_pipeline.sv b/rtl/ft_pipeline.sv
+index 42d848c..7037262 100644
+--- a/rtl/ft_pipeline.sv
++++ b/rtl/ft_pipeline.sv
+@@ -251,6 +251,11 @@ module ft_pipeline
+   index_t mark_location;
+   logic release_valid;
+   slot_t release_slot;
++  logic learn_possible;
++  logic spill_possible;
++  logic wait_possible;
++  logic alloc_possible;
++  logic release_possible;
+   logic s4_new;
+   logic s5_valid;
+   response_t s5_response;
+@@ -299,6 +304,11 @@ module ft_pipeline
+     .mark_location   (mark_location),
+     .release_valid   (release_valid),
+     .release_slot    (release_slot),
++    .learn_possible  (learn_possible),
++    .spill_possible  (spill_possible),
++    .wait_possible   (wait_possible),
++    .alloc_possible  (alloc_possible),
++    .release_possible(release_possible),
+     .s4_new          (s4_new),
+     .s5_valid        (s5_valid),
+     .s5_response     (s5_response),
+@@ -320,6 +330,7 @@ module ft_pipeline
+   slot_t walker_slot;
+   logic walk_replay;
+   logic walk_finish;
++  logic walk_update;
+   key_t walker_key;
+   tag_t walker_tag;
+   logic walker_learn;
+@@ -363,6 +374,12 @@ module ft_pipeline
+     .mark_location    (mark_location),
+     .release_valid    (release_valid),
+     .release_slot     (release_slot),
++    .learn_possible   (learn_possible),
++    .spill_possible   (spill_possible),
++    .wait_possible    (wait_possible),
++    .alloc_possible   (alloc_possible),
++    .release_possible (release_possible),
++    .walk_update      (walk_update),
+     .main_write_valid (main_write_valid),
+     .main_write_macro (main_write_macro),
+     .main_write_row   (main_write_row),
+@@ -389,16 +406,18 @@ module ft_pipeline
+   );
+ 
+   ft_free_bitmap u_free_bitmap (
+-    .clk         (clk),
+-    .rst         (rst),
+-    .take        (take),
+-    .bitmap_reset(bitmap_reset),
+-    .bitmap_write(bitmap_write),
+-    .bitmap_index(bitmap_index),
+-    .bitmap_valid(bitmap_valid),
+-    .offer_valid (offer_valid),
+-    .offer_index (offer_index),
+-    .free_count  (chain_free)
++    .clk          (clk),
++    .rst          (rst),
++    .test_enable  (test_enable),
++    .take         (take),
++    .take_possible(spill_possible),
++    .bitmap_reset (bitmap_reset),
++    .bitmap_write (bitmap_write),
++    .bitmap_index (bitmap_index),
++    .bitmap_valid (bitmap_valid),
++    .offer_valid  (offer_valid),
++    .offer_index  (offer_index),
++    .free_count   (chain_free)
+   );
+ 
+   // CHAIN WALKER
+@@ -417,6 +436,7 @@ module ft_pipeline
+     .walker_slot      (walker_slot),
+     .walk_replay      (walk_replay),
+     .walk_finish      (walk_finish),
++    .walk_update      (walk_update),
+     .walker_key       (walker_key),
+     .walker_tag       (walker_tag),
+     .walker_learn     (walker_learn),
 diff --git a/rtl/ft_ram_wrap.sv b/rtl/ft_ram_wrap.sv
 index 0efb62d..01c5f42 100644
 --- a/rtl/ft_ram_wrap.sv
@@ -539,6 +846,237 @@ index 9d5511f..33b49e7 100644
      );
    end
  
+diff --git a/rtl/ft_resolve.sv b/rtl/ft_resolve.sv
+index 90d4c40..d35d8da 100644
+--- a/rtl/ft_resolve.sv
++++ b/rtl/ft_resolve.sv
+@@ -53,6 +53,13 @@ module ft_resolve
+   output logic    release_valid,
+   output slot_t   release_slot,
+ 
++  // clock gate enables, registered supersets of the updates above
++  output logic    learn_possible,  // place, spill or mark
++  output logic    spill_possible,  // take
++  output logic    wait_possible,   // allocation of a waiting entry
++  output logic    alloc_possible,  // any allocation or mark
++  output logic    release_possible,
++
+   // S5 register
+   output logic    s4_new,          // a request in S4 that is not a replay
+   output logic    s5_valid,        // a response leaves at the next edge
+@@ -270,6 +277,19 @@ module ft_resolve
+     take = s4_valid & spill;
+   end
+ 
++  // GATE ENABLES
++  // The window, queues and free bitmap load at the next edge from the outcome above, which settles
++  // too late for a clock gate. Their gates open on these supersets instead, taken from the S4
++  // registers, the window states and the last allocation.
++  logic head_possible;
++
++  assign head_possible = (last_alloc & (last_kind == KIND_SPILL)) | s4_head.valid | s4.row_head.valid;
++  assign learn_possible = s4_valid & current.learn;
++  assign spill_possible = learn_possible & offer_valid;
++  assign wait_possible = s4_valid & ~current.replay & ((|waiting) | head_possible);
++  assign alloc_possible = learn_possible | wait_possible;
++  assign release_possible = s4_valid & current.replay;
++
+   // S5 REGISTER
+   response_t response;
+   logic last_clk;
+diff --git a/rtl/ft_slot_queue.sv b/rtl/ft_slot_queue.sv
+index efa5f99..6db0c6e 100644
+--- a/rtl/ft_slot_queue.sv
++++ b/rtl/ft_slot_queue.sv
+@@ -6,7 +6,9 @@ module ft_slot_queue
+ ) (
+   input  logic  clk,
+   input  logic  rst,
++  input  logic  test_enable,
+   input  logic  push,
++  input  logic  push_possible,  // registered superset of push, for the storage clock gate
+   input  slot_t push_slot,
+   input  logic  pop,
+   output logic  head_valid,
+@@ -50,7 +52,16 @@ module ft_slot_queue
+   // STORAGE
+   // Positions are decoded one by one, so a depth that is not a power of two never
+   // writes or reads past the end.
+-  always_ff @(posedge clk) begin
++  logic storage_clk;
++
++  ft_icg u_storage_icg (
++    .clk        (clk),
++    .enable     (push_possible),
++    .test_enable(test_enable),
++    .gclk       (storage_clk)
++  );
++
++  always_ff @(posedge storage_clk) begin
+     for (int i = 0; i < DEPTH; i++) begin
+       if (push & (write_pointer == POINTER_WIDTH'(i))) begin
+         slots[i] <= push_slot;
+diff --git a/rtl/ft_window.sv b/rtl/ft_window.sv
+index df1f1de..d246ed4 100644
+--- a/rtl/ft_window.sv
++++ b/rtl/ft_window.sv
+@@ -43,6 +43,14 @@ module ft_window
+   input  logic    release_valid,   // a replay resolved without keeping its entry
+   input  slot_t   release_slot,
+ 
++  // registered supersets of the updates, for the clock gates
++  input  logic    learn_possible,
++  input  logic    spill_possible,
++  input  logic    wait_possible,
++  input  logic    alloc_possible,
++  input  logic    release_possible,
++  input  logic    walk_update,     // the walker may take, replay or finish an entry
++
+   // main write, one per write slot
+   output logic    main_write_valid,
+   output logic [2:0] main_write_macro,
+@@ -107,6 +115,8 @@ module ft_window
+   logic [DEPTH-1:0] live;
+   logic [DEPTH-1:0] live_place;
+   logic [DEPTH-1:0] load;
++  logic [DEPTH-1:0] placed_done;  // placed with no write left
++  logic [DEPTH-1:0] retiring;     // written and aged
+ 
+   slot_t main_slot;
+   slot_t chain_slot;
+@@ -119,10 +129,37 @@ module ft_window
+       waiting[i] = (state[i] == STATE_WAIT) | (state[i] == STATE_WALK) | (state[i] == STATE_REPLAY);
+       queued[i] = state[i] == STATE_WAIT;
+       load[i] = alloc & (alloc_slot == slot_t'(i));
++      placed_done[i] = (state[i] == STATE_PLACED) & ~main_pending[i] & ~chain_pending[i];
++      retiring[i] = (state[i] == STATE_WRITTEN) & aged[i];
+       location[i*INDEX_WIDTH +: INDEX_WIDTH] = entry_location[i];
+     end
+   end
+ 
++  // STATE AND LOCATION GATES
++  // Each array has one gate, since an array split across gated clocks would be driven from
++  // several clocks. The state gate opens for every event below that can move a state, the
++  // write and retirement steps included.
++  logic state_enable;
++  logic state_clk;
++  logic location_clk;
++
++  assign state_enable = rst | alloc_possible | release_possible | walk_update | main_write_done
++                      | chain_write_done | (|placed_done) | (|retiring);
++
++  ft_icg u_state_icg (
++    .clk        (clk),
++    .enable     (state_enable),
++    .test_enable(test_enable),
++    .gclk       (state_clk)
++  );
++
++  ft_icg u_location_icg (
++    .clk        (clk),
++    .enable     (alloc_possible),
++    .test_enable(test_enable),
++    .gclk       (location_clk)
++  );
++
+   // ENTRY STATE
+   // A written entry stays two more edges, until every request that read its row
+   // before the write has passed S5.
+@@ -142,7 +179,7 @@ module ft_window
+     assign superseded = alloc & (alloc_kind == KIND_SPILL) & live_place[i] & entry_spill[i]
+                       & (entry_row[i] == alloc_row);
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge state_clk) begin
+       if (rst) begin
+         state[i] <= STATE_FREE;
+       end else if (load[i]) begin
+@@ -197,7 +234,7 @@ module ft_window
+       end
+     end
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge location_clk) begin
+       if (load[i]) begin
+         entry_location[i] <= alloc_location;
+       end else if (mark[i]) begin
+@@ -331,43 +368,49 @@ module ft_window
+   ft_slot_queue #(
+     .DEPTH(DEPTH)
+   ) u_main_queue (
+-    .clk         (clk),
+-    .rst         (rst),
+-    .push        (alloc & (alloc_kind != KIND_WAIT)),
+-    .push_slot   (alloc_slot),
+-    .pop         (main_write_done),
+-    .head_valid  (main_queued),
+-    .head_slot   (main_slot),
+-    .second_valid(main_second_valid),
+-    .second_slot (main_second_slot)
++    .clk          (clk),
++    .rst          (rst),
++    .test_enable  (test_enable),
++    .push         (alloc & (alloc_kind != KIND_WAIT)),
++    .push_possible(learn_possible),
++    .push_slot    (alloc_slot),
++    .pop          (main_write_done),
++    .head_valid   (main_queued),
++    .head_slot    (main_slot),
++    .second_valid (main_second_valid),
++    .second_slot  (main_second_slot)
+   );
+ 
+   ft_slot_queue #(
+     .DEPTH(DEPTH)
+   ) u_chain_queue (
+-    .clk         (clk),
+-    .rst         (rst),
+-    .push        (alloc & (alloc_kind == KIND_SPILL)),
+-    .push_slot   (alloc_slot),
+-    .pop         (chain_write_done),
+-    .head_valid  (chain_queued),
+-    .head_slot   (chain_slot),
+-    .second_valid(chain_second_valid),
+-    .second_slot (chain_second_slot)
++    .clk          (clk),
++    .rst          (rst),
++    .test_enable  (test_enable),
++    .push         (alloc & (alloc_kind == KIND_SPILL)),
++    .push_possible(spill_possible),
++    .push_slot    (alloc_slot),
++    .pop          (chain_write_done),
++    .head_valid   (chain_queued),
++    .head_slot    (chain_slot),
++    .second_valid (chain_second_valid),
++    .second_slot  (chain_second_slot)
+   );
+ 
+   ft_slot_queue #(
+     .DEPTH(DEPTH)
+   ) u_walk_queue (
+-    .clk         (clk),
+-    .rst         (rst),
+-    .push        (alloc & (alloc_kind == KIND_WAIT)),
+-    .push_slot   (alloc_slot),
+-    .pop         (walk_take),
+-    .head_valid  (walk_valid),
+-    .head_slot   (walk_slot),
+-    .second_valid(),
+-    .second_slot ()
++    .clk          (clk),
++    .rst          (rst),
++    .test_enable  (test_enable),
++    .push         (alloc & (alloc_kind == KIND_WAIT)),
++    .push_possible(wait_possible),
++    .push_slot    (alloc_slot),
++    .pop          (walk_take),
++    .head_valid   (walk_valid),
++    .head_slot    (walk_slot),
++    .second_valid (),
++    .second_slot  ()
+   );
+ 
+   // SLOT READS
 diff --git a/rtl/montbard_ft.sv b/rtl/montbard_ft.sv
 index d5a2b99..8b41fc1 100644
 --- a/rtl/montbard_ft.sv
