@@ -60,7 +60,7 @@ include model/model.mk
 include flow/power.mk
 
 .PHONY: all lint test-model mutant-proofs check-floorplan check-final-targets signoff-quick signoff-design signoff-early signoff-rebuilt signoff-grade \
-	signoff-revision signoff ci clean counter-unit
+	signoff-revision signoff ci clean counter-unit macro-race-check
 
 # Every result from committed files: the layouts and hand-off views of both grades, revision B's metal-only
 # ECO of the 1.125 GHz grade, and revision C's functional ECO of both grades, with their views.
@@ -123,6 +123,24 @@ counter-unit: revision-source
 	$(REVISION_BUILD)/counter_unit/Vft_counter_tb > $(REVISION_BUILD)/counter_unit/run.log 2>&1; \
 		grep -E '^UNIT (PASS|FAIL)' $(REVISION_BUILD)/counter_unit/run.log; \
 		grep -qx 'UNIT PASS' $(REVISION_BUILD)/counter_unit/run.log && ! grep -q -E 'UNIT FAIL|%Error' $(REVISION_BUILD)/counter_unit/run.log
+
+# MACRO CLOCK RACE
+# The kit's register models update in the time step of their clock edge, ahead of a gated macro clock that rises some
+# delta cycles later. The macro model must still take its pins as they were before the edge. MACRO_MODEL runs the
+# same check on another copy of the model.
+MACRO_MODEL ?= models/fakeram_256x128.sv
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+macro-race-check:
+	rm -rf $(BUILD)/macro_race
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+		--top-module macro_clock_race_tb -Mdir $(BUILD)/macro_race tb/macro_clock_race_tb.sv $(MACRO_MODEL) \
+		$(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+		> $(BUILD)/macro_race.log 2>&1 || (tail -20 $(BUILD)/macro_race.log; exit 1)
+	$(BUILD)/macro_race/Vmacro_clock_race_tb +verilator+rand+reset+2 > $(BUILD)/macro_race/run.log 2>&1; \
+		grep -E '^(cycle|MACRO RACE)' $(BUILD)/macro_race/run.log; \
+		grep -q '^MACRO RACE PASS' $(BUILD)/macro_race/run.log && ! grep -q -E 'MACRO RACE FAIL|%Error' $(BUILD)/macro_race/run.log
 
 # MUTANT PROOFS
 # Each file proves a mutant equivalent to the RTL, or one piece of such a proof, by the engine it names. Tasks that

@@ -120,6 +120,11 @@ The testbench and the gate simulations use our own model of the 256x128 macro, `
 writes the data as given, where the kit's model ORs it into the old row, keeps the kit's read-before-write, and
 gives random data in the cycle after an edge with chip enable low.
 
+The model takes its pins as they stood before the time step of its clock edge. Once the macro clock is gated, it
+rises some delta cycles after the registers' clock in a zero-delay simulation, and register models that update at
+their edge (the kit's own, for one) would otherwise be read with their new values. ``make macro-race-check`` drives
+the model from the kit's scan flops through the kit's clock gate and fails on a model that samples late.
+
 The model can also plant storage faults, so that BIST finds them through its own reads. ``+ram_fault`` lists them,
 separated by commas, each as the wrapper's instance name, the fault class and its fields. Rows are 0 to 255 and bits
 0 to 127, in decimal.
