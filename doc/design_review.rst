@@ -4,8 +4,8 @@ Design review
 montbard_ft is a d-left hashed flow table with a chain bank, an in-flight window and a chain walker beside a
 seven-stage pipeline, with APB, a TAP, scan and memory BIST. We had its plan reviewed twice before design work, each
 time against the requirements and the plan alone, by working concrete cases through it. The plan's section on the
-1.25 GHz grade was reviewed once more, the RTL change that it asked for once on its own, and the plan for revision C
-once. Each fault below has its failing case, its severity, the change made to the plan or the reason for none, and
+1.25 GHz grade was reviewed once more, the RTL change that it asked for once on its own, and the plans for revisions
+C and D once each. Each fault below has its failing case, its severity, the change made to the plan or the reason for none, and
 the test or run that covers it. Bench runs are named by their ``+test`` argument, ``make model`` is the model check
 of the window, the walker and the clock-domain handshakes, and flow runs are named by the check that judges them.
 Faults found later, by the models and the testbench, are in the last table in the same form.
@@ -523,6 +523,64 @@ restarts at 1), against ``counter_clear`` (a registered pulse a whole handshake 
 a core reset (the reset wins), at saturation, one register access per transfer, the IDCODE version 3 value and the
 order of the revision script after the ECO, the LEF of an ECO routed on M1 to M6, and one gate level in the counter
 and port classes at 800 ps.
+
+Review of revision D
+--------------------
+
+The plan for revision D, the 1.125 GHz grade built again from its RTL with gated macro clocks, gated register
+groups that hold and a clock tree built for power, was reviewed once with the power baseline, the Specification and
+the released Interface as context. The review looked for faults in ordinary operation, at limits, resets and mode
+changes and against the budgets. Three faults were found and one figure was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - With the block idle and the clock-gate force set, as the Interface allows, software writes ``ENTRY_SEL`` or
+       reads a seed. A register that holds only through its gate is clocked at every edge under the force and takes
+       whatever its D input carries, so the seed read returns the last word written, and after the force is cleared
+       every key hashes to other buckets and is learned twice. A proof with the force held at 0 misses it.
+     - high
+     - Every newly gated register keeps its exact load condition on its D input, so its gate saves clock power and
+       nothing else. The proof against revision C leaves the force and ``scan_en`` free.
+     - PENDING
+   * - D2
+     - A spill decided in S5 loads the free bitmap and the window's entry states at the next edge. That condition is
+       the resolve's output, with +44 ps (window and resolve) and +34 ps (free bitmap search) at the flops and less
+       at an earlier gate clock pin, so 100 ps at the gate cannot hold. Registering it loads a cycle late, and two
+       spills in consecutive cycles take one chain entry. The lookup counter's exact condition includes
+       ``req_valid``, against row G1's rule.
+     - medium
+     - With the exact condition on D (D1), a gate's enable is a superset taken from registers a stage earlier: a
+       learn or replay held in S4 for the window, its queues and the free bitmap, and the ready register with the
+       low counter bits all ones for the lookup counter. No request pin reaches an enable.
+     - PENDING
+   * - D3
+     - Once gated, the chain bank's Liberty power falls from about 3.2 to about 0.4 mW and each main macro's to
+       about 2.8 mW, so the drop would be judged with about 23 mW in the macros, not the requirements' 3 mW a macro
+       (27 mW).
+     - medium
+     - Revision D's limits add 3 mW to each macro (``macro_mw``), so none counts less than 3 mW, and its power goal
+       is ``power_mw`` less the 27 mW added.
+     - PENDING
+   * - D4
+     - The groups named add up to 2,346 registers and about 3.2 mW, not 2,762 and 3.8 mW.
+     - low
+     - The plan names 2,762 as all candidates and the named groups as 2,346, with a saving of 3.2 to 3.8 mW. The
+       power goal still holds (about 42.6 to 43.2 mW expected).
+     - PENDING
+
+Checked and found sound: the macro gating saving (3.03 mW a macro clock, about 6.6 mW at the workload and 27 mW
+idle), the workload and idle targets with the corrected count (about 43 mW and 7 mW), chip enables from registers
+(about 740 ps at the gate), shift with ``scan_en`` opening every gate and the wrappers holding the chip enables low,
+hold between domains through the lockup latches, core, APB and TAP resets, the counters' clear and clearing reads,
+indirect access, BIST and its cycle count, the chains, and the outline.
 
 Found by the models and the testbench
 -------------------------------------

@@ -172,6 +172,13 @@ says = "the SDC sources a file"
 release = true
 needs = ["$build/views/montbard_ft_func.sdc", "$build/views/montbard_ft_slow.spef", "$build/views/montbard_ft.v"]
 
+# Revision D's own fault: seed words that hold only through their gates, which the bench's clock-gate force check
+# reads back (design review D1)
+[[fault]]
+name = "revd_seed_hold_gate"
+build = "patch -p1 -d $build/source < tests/cases/revd_seed_hold_gate.patch"
+fails = "bench:run/test=tap"
+
 # HAND-OFF VIEWS
 # The LEF abstract is release 1.0's, since outline, pins and pin order are kept. The timing models are revision D's
 # own (make revd-release-views refreshes them).
