@@ -17,6 +17,8 @@ endif
 SIGNOFF_CONFIG = signoff/montbard_ft_revd.toml
 SIGNOFF_NAME = montbard_ft_revd
 RELEASED_DIR = views/revd
+RELEASED_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/montbard_ft_$(corner).lib)
+RELEASED_TABLE =
 TEST_ACCESS_FACTS = $(BUILD)/source/doc/test_access.toml
 FINAL_TARGETS_RTL = $(BUILD)/source/rtl/montbard_ft.sv
 SDC_DIR = constraints
