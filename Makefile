@@ -110,7 +110,7 @@ revd-%: revd-source
 REVD_EQUIVALENCE = $(REVD_BUILD)/rtl_equivalence
 REVD_EQUIVALENCE_FAULTS = macro_gate_maint
 REVD_CORRESPONDENCE = $(PYTHON) scripts/register_correspondence.py --reference $(dir $(BUILD))revc/source \
-	--reference-parameter IDCODE_VERSION=4 --idcode 0x44d46001 --cells tests/cases/revd_rtl_equivalence_cells.sv
+	--reference-parameter IDCODE_VERSION=4 --idcode 0x44d46001
 
 revd-rtl-equivalence: revd-source
 	$(MAKE) --no-print-directory revision-source REVISION=c

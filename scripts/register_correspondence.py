@@ -9,26 +9,32 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-CLOCK_GATE = "ft_icg"
+CLOCK_GATE_CELLS = "ICG*_ASAP7_75t_R"
+CLOCK_GATE_PINS = ("CLK", "ENA", "SE", "GCLK")
 MACRO = "fakeram_256x128"
 
 
-def read_copy(source, cells, parameters, work, label):
+def clock_gate_models(source):
+    return sorted((source / "models").glob(CLOCK_GATE_CELLS + ".sv"))
+
+
+def read_copy(source, parameters, work, label):
     design = json.loads((source / "design.json").read_text())
     files = []
     for name in design["files"]:
         folder, _, rest = name.partition("/rtl/")
         if not rest:
             raise SystemExit("%s: %s is not under rtl/" % (source, name))
-        if Path(rest).name != CLOCK_GATE + ".sv":
-            files.append(str(source / "rtl" / rest))
-    models = [str(source / "models" / (cell + ".sv")) for cell in ("TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R")]
-    options = " ".join("-G %s" % parameter for parameter in parameters)
+        files.append(str(source / "rtl" / rest))
+    models = [str(path) for path in sorted((source / "models").glob("*.sv"))]
+    black_boxes = [path.stem for path in clock_gate_models(source)] + [MACRO]
+    options = " ".join(["-G %s" % parameter for parameter in parameters] +
+                       ["--blackboxed-module %s" % name for name in black_boxes])
     netlist = work / (label + "_read.json")
 
     # Plain flops only, and no merging, so that every register keeps its own cell and names
     script = "; ".join([
-        "read_slang %s --top %s %s %s %s" % (options, design["top"], " ".join(files), cells, " ".join(models)),
+        "read_slang %s --top %s %s %s" % (options, design["top"], " ".join(files), " ".join(models)),
         "hierarchy -top %s" % design["top"],
         "proc",
         "flatten",
@@ -46,12 +52,13 @@ def read_copy(source, cells, parameters, work, label):
     if result.returncode:
         raise SystemExit("reading %s failed, see %s" % (source, log))
     module = json.loads(netlist.read_text())["modules"][design["top"]]
-    return Netlist(module)
+    return Netlist(module, black_boxes[:-1])
 
 
 class Netlist:
-    def __init__(self, module):
+    def __init__(self, module, clock_gates):
         self.module = module
+        self.clock_gates = clock_gates
         self.cells = module["cells"]
         self.names = defaultdict(list)
         self.next_bit = 2
@@ -109,10 +116,10 @@ def open_gates(netlist):
     # they were before the edge, as a flop samples its D input.
     gates = {}
     for name, cell in list(netlist.cells.items()):
-        if cell["type"] == CLOCK_GATE:
-            connections = cell["connections"]
-            condition = netlist.add("$or", {"A": connections["enable"], "B": connections["test_enable"]}, 1)
-            gates[connections["gclk"][0]] = (connections["clk"][0], condition)
+        if cell["type"] in netlist.clock_gates:
+            clock, enable, test_enable, gated = (cell["connections"][pin] for pin in CLOCK_GATE_PINS)
+            condition = netlist.add("$or", {"A": enable, "B": test_enable}, 1)
+            gates[gated[0]] = (clock[0], condition)
 
     def resolve(clock):
         if clock not in gates:
@@ -142,6 +149,8 @@ def cut(netlist):
         if condition is not None:
             data = netlist.add("$mux", {"A": connections["Q"], "B": data, "S": condition}, len(data))
         edge = "rising" if int(str(cell["parameters"]["CLK_POLARITY"]), 2) else "falling"
+        if condition is not None and edge == "falling":
+            raise SystemExit("register %s takes the falling edge of a gated clock, which the proof does not model" % name)
         for bit, next_bit in zip(connections["Q"], data):
             if not isinstance(bit, int):
                 raise SystemExit("register %s has a constant output" % name)
@@ -180,7 +189,7 @@ def cut(netlist):
 
     # GATES
     for name, cell in list(netlist.cells.items()):
-        if cell["type"] == CLOCK_GATE:
+        if cell["type"] in netlist.clock_gates:
             del netlist.cells[name]
     for name, cell in netlist.cells.items():
         for port, bits in cell["connections"].items():
@@ -274,18 +283,28 @@ def main():
     parser.add_argument("--revision", type=Path, required=True, help="copy of the revision's sources")
     parser.add_argument("--idcode", type=lambda text: int(text, 0), required=True,
                         help="IDCODE that both copies must give after the reference's parameters are set")
-    parser.add_argument("--cells", type=Path, required=True, help="clock gate and macro black boxes")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    # The clock gate and the macro are modelled here, not read, so both copies must hold the same files
-    for model in (Path("rtl") / (CLOCK_GATE + ".sv"), Path("models") / (MACRO + ".sv")):
-        if (args.reference / model).read_bytes() != (args.revision / model).read_bytes():
-            raise SystemExit("%s differs between the copies, and the proof takes it as the reference's" % model)
+    # Clock gate cells and the macro are black boxes here, so their models must be those the proof stands for: every
+    # clock gate cell the latch and AND of the reference's first one, and the macro the reference's
+    def body(path):
+        text = path.read_text()
+        return text[text.index("module ") + len("module " + path.stem):]
 
-    gold = read_copy(args.reference, args.cells, args.reference_parameter, args.out, "gold")
-    gate = read_copy(args.revision, args.cells, [], args.out, "gate")
+    reference_gates = clock_gate_models(args.reference)
+    if not reference_gates:
+        raise SystemExit("%s holds no clock gate model" % args.reference)
+    for path in clock_gate_models(args.reference) + clock_gate_models(args.revision):
+        if body(path) != body(reference_gates[0]):
+            raise SystemExit("%s is not modelled as %s is" % (path, reference_gates[0]))
+    macro = Path("models") / (MACRO + ".sv")
+    if (args.reference / macro).read_bytes() != (args.revision / macro).read_bytes():
+        raise SystemExit("%s differs between the copies" % macro)
+
+    gold = read_copy(args.reference, args.reference_parameter, args.out, "gold")
+    gate = read_copy(args.revision, [], args.out, "gate")
     for label, netlist in (("reference", gold), ("revision", gate)):
         value = idcode(netlist)
         if value != args.idcode:
