@@ -86,9 +86,39 @@ input again as a ``[[fault]]`` in every release run.
        k-induction with the invariants written as assertions; the files run side by side
      - a task of each file with another bit stuck, a dropped assumption, a shorter reset or the clock-gate force at
        any time, which must fail
+   * - ``make revd-rtl-equivalence`` (``scripts/register_correspondence.py``,
+       ``tests/cases/revd_rtl_equivalence.sby``)
+     - revision D's RTL equal to revision C's at every port, register and macro pin, by register correspondence,
+       with ``scan_en`` and the clock-gate force free; k-induction on yices
+     - revision D with one macro gate that leaves out the maintenance port (``tests/cases/revd_macro_gate_maint.patch``,
+       enable of ``u_chain`` at step 0); revision C without IDCODE version 4 (``u_tap.dr_shift``)
    * - ``scripts/register_cone.py``
      - reports a register's cone (cells, depth, start points, full adders grouped alike) across netlists
      - a register name that no netlist holds
    * - ``make power-baseline`` (``flow/power_breakdown.tcl``, ``scripts/power_breakdown.py``)
      - each design's power by group, unit and Vt, with its total within 0.5% of sign-off's ``power_mw``
      - a missing SPEF, an activity file cut to half its lines, the other grade's sign-off report
+
+Revision D against revision C
+-----------------------------
+
+Both copies of the RTL are read and flattened with every flop kept by name. A clock gate cell is taken as its model
+is, a latch open while the clock is low and an AND, so a register behind gates loads at an edge of the gates' own
+clock only when every gate on its path has enable or test enable high before the edge. The proof turns each such
+register into one on the ungated clock with that condition as its load enable, and refuses a gated clock that
+reaches anything but a rising-edge clock pin.
+
+Every register is then cut: its value is an input shared by both copies and its next value an output, matched by
+name and by clock and edge. The two must agree in every state, which is the induction step of register
+correspondence, so from any common state the two copies stay equal. A register of one copy without its namesake in
+the other fails the proof before it starts.
+
+The macros are cut at their pins. Read data is an input shared by both copies. A macro neither reads nor writes at
+an edge with ``ce_in`` low, so an edge that the macro's gate holds back counts as one with ``ce_in`` low, and the
+proof compares the chip enable (ANDed with the gate's condition), the write enable, the address while enabled and
+the write data while writing. Revision C's model gives unknown read data after an edge with ``ce_in`` low, which
+covers the held data of a gated macro. Undefined constants are zero in both copies.
+
+Revision C is read with ``IDCODE_VERSION`` set to 4, the one difference allowed, and both copies must give IDCODE
+``0x44d46001``. The clock gate cell models must all be the same latch and AND, and the macro model the same in both
+copies.
