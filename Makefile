@@ -108,22 +108,28 @@ revd-%: revd-source
 # free. Revision C is read with IDCODE version 4, the one difference allowed, and both copies must then give
 # revision D's IDCODE. Each fault is revision D with one patch of tests/cases that the proof must catch.
 REVD_EQUIVALENCE = $(REVD_BUILD)/rtl_equivalence
-REVD_EQUIVALENCE_FAULTS = macro_gate_maint
+REVD_EQUIVALENCE_FAULTS = macro_gate_maint seed_gate_reset
 REVD_CORRESPONDENCE = $(PYTHON) scripts/register_correspondence.py --reference $(dir $(BUILD))revc/source \
 	--reference-parameter IDCODE_VERSION=4 --idcode 0x44d46001
+
+# The cases are read side by side and their proofs run side by side, three threads in all.
+REVD_EQUIVALENCE_CASES = $(foreach case,proof $(REVD_EQUIVALENCE_FAULTS),$(REVD_EQUIVALENCE)/$(case)/miter.il)
 
 revd-rtl-equivalence: revd-source
 	$(MAKE) --no-print-directory revision-source REVISION=c
 	rm -rf $(REVD_EQUIVALENCE)
-	$(REVD_CORRESPONDENCE) --revision $(REVD_BUILD)/source --out $(REVD_EQUIVALENCE)/proof
-	set -e; for fault in $(REVD_EQUIVALENCE_FAULTS); do \
-		$(PYTHON) scripts/revision_source.py --patch eco/revision_c.patch --patch eco/revision_d.patch \
-			--patch tests/cases/revd_$$fault.patch --out $(REVD_EQUIVALENCE)/$$fault/source > /dev/null; \
-		$(REVD_CORRESPONDENCE) --revision $(REVD_EQUIVALENCE)/$$fault/source --out $(REVD_EQUIVALENCE)/$$fault; \
-	done
-	CORRESPONDENCE=$(abspath $(REVD_EQUIVALENCE)) sby -j 2 -f tests/cases/revd_rtl_equivalence.sby \
+	$(MAKE) --no-print-directory -j 3 $(REVD_EQUIVALENCE_CASES)
+	CORRESPONDENCE=$(abspath $(REVD_EQUIVALENCE)) sby -j 3 -f tests/cases/revd_rtl_equivalence.sby \
 		--prefix $(REVD_EQUIVALENCE)/sby > $(REVD_EQUIVALENCE)/sby.log 2>&1 || { tail -20 $(REVD_EQUIVALENCE)/sby.log; exit 1; }
 	grep -h 'DONE\|Assert failed' $(REVD_EQUIVALENCE)/sby.log
+
+$(REVD_EQUIVALENCE)/proof/miter.il:
+	$(REVD_CORRESPONDENCE) --revision $(REVD_BUILD)/source --out $(@D)
+
+$(REVD_EQUIVALENCE)/%/miter.il: tests/cases/revd_%.patch
+	$(PYTHON) scripts/revision_source.py --patch eco/revision_c.patch --patch eco/revision_d.patch --patch $< \
+		--out $(@D)/source > /dev/null
+	$(REVD_CORRESPONDENCE) --revision $(@D)/source --out $(@D)
 
 .PHONY: revd-rtl-equivalence
 

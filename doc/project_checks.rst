@@ -90,8 +90,9 @@ input again as a ``[[fault]]`` in every release run.
        ``tests/cases/revd_rtl_equivalence.sby``)
      - revision D's RTL equal to revision C's at every port, register and macro pin, by register correspondence,
        with ``scan_en`` and the clock-gate force free; k-induction on yices
-     - revision D with one macro gate that leaves out the maintenance port (``tests/cases/revd_macro_gate_maint.patch``,
-       enable of ``u_chain`` at step 0); revision C without IDCODE version 4 (``u_tap.dr_shift``)
+     - revision D with the seed gate's enable short of the core reset (``tests/cases/revd_seed_gate_reset.patch``,
+       ``cfg_seed``), and with a macro gate that leaves out the maintenance port
+       (``tests/cases/revd_macro_gate_maint.patch``); revision C without IDCODE version 4 (``u_tap.dr_shift``)
    * - ``scripts/register_cone.py``
      - reports a register's cone (cells, depth, start points, full adders grouped alike) across netlists
      - a register name that no netlist holds
