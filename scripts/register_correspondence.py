@@ -22,7 +22,7 @@ def read_copy(source, parameters, work, label):
     design = json.loads((source / "design.json").read_text())
     files = []
     for name in design["files"]:
-        folder, _, rest = name.partition("/rtl/")
+        rest = name.partition("/rtl/")[2]
         if not rest:
             raise SystemExit("%s: %s is not under rtl/" % (source, name))
         files.append(str(source / "rtl" / rest))
