@@ -133,6 +133,27 @@ $(REVD_EQUIVALENCE)/%/miter.il: tests/cases/revd_%.patch
 
 .PHONY: revd-rtl-equivalence
 
+# A mutant of revision D that changes only when a clock gate opens, and still opens it at every load event, keeps
+# every register's value, so revision D with it must still equal revision C by the same proof. Each one has a twin
+# whose gate also misses a load event, and that twin must fail.
+REVD_MUTANT_PROOFS = $(REVD_BUILD)/mutant_proofs
+REVD_MUTANTS = macro_test_enable macro_test_enable_narrow
+
+revd-mutant-proofs: revd-source
+	$(MAKE) --no-print-directory revision-source REVISION=c
+	rm -rf $(REVD_MUTANT_PROOFS)
+	$(MAKE) --no-print-directory -j 2 $(REVD_MUTANTS:%=$(REVD_MUTANT_PROOFS)/%/miter.il)
+	CORRESPONDENCE=$(abspath $(REVD_MUTANT_PROOFS)) sby -j 2 -f tests/cases/revd_mutants.sby \
+		--prefix $(REVD_MUTANT_PROOFS)/sby > $(REVD_MUTANT_PROOFS)/sby.log 2>&1 || { tail -20 $(REVD_MUTANT_PROOFS)/sby.log; exit 1; }
+	grep -h 'DONE\|Assert failed' $(REVD_MUTANT_PROOFS)/sby.log
+
+$(REVD_MUTANT_PROOFS)/%/miter.il: tests/cases/revd_mutant_%.patch
+	$(PYTHON) scripts/revision_source.py --patch eco/revision_c.patch --patch eco/revision_d.patch --patch $< \
+		--out $(@D)/source > /dev/null
+	$(REVD_CORRESPONDENCE) --revision $(@D)/source --out $(@D)
+
+.PHONY: revd-mutant-proofs
+
 # RTL LINT
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module montbard_ft \

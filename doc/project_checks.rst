@@ -93,6 +93,10 @@ input again as a ``[[fault]]`` in every release run.
      - revision D with the seed gate's enable short of the core reset (``tests/cases/revd_seed_gate_reset.patch``,
        ``cfg_seed``), and with a macro gate that leaves out the maintenance port
        (``tests/cases/revd_macro_gate_maint.patch``); revision C without IDCODE version 4 (``u_tap.dr_shift``)
+   * - ``make revd-mutant-proofs`` (``tests/cases/revd_mutants.sby``)
+     - revision D with a mutant that changes only when a clock gate opens, and still opens it at every load event
+       (``tests/cases/revd_mutant_*.patch``), equal to revision C by the same proof
+     - each mutant's twin whose gate also misses a load event (``*_narrow.patch``)
    * - ``scripts/register_cone.py``
      - reports a register's cone (cells, depth, start points, full adders grouped alike) across netlists
      - a register name that no netlist holds

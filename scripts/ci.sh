@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The views, the final checks and revision B's layout moved out to make signoff, which runs them on every build.
-steps=(test-model macro-race-check signoff-quick "signoff-quick-revision REVISION=c" "counter-unit REVISION=c" revd-rtl-equivalence place check-place check-floorplan scan-check-placed
+steps=(test-model macro-race-check signoff-quick "signoff-quick-revision REVISION=c" "counter-unit REVISION=c" revd-rtl-equivalence revd-mutant-proofs place check-place check-floorplan scan-check-placed
        reset-check-placed signoff-early equivalence idle-x-check
        grade-1250-signoff-design grade-1250-place grade-1250-check-place grade-1250-check-floorplan)
 passed=0
