@@ -108,7 +108,7 @@ revd-%: revd-source
 # free. Revision C is read with IDCODE version 4, the one difference allowed, and both copies must then give
 # revision D's IDCODE. Each fault is revision D with one patch of tests/cases that the proof must catch.
 REVD_EQUIVALENCE = $(REVD_BUILD)/rtl_equivalence
-REVD_EQUIVALENCE_FAULTS = macro_gate_maint seed_gate_reset
+REVD_EQUIVALENCE_FAULTS = seed_gate_reset seed_hold_gate macro_gate_maint
 REVD_CORRESPONDENCE = $(PYTHON) scripts/register_correspondence.py --reference $(dir $(BUILD))revc/source \
 	--reference-parameter IDCODE_VERSION=4 --idcode 0x44d46001
 

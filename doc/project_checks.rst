@@ -91,7 +91,8 @@ input again as a ``[[fault]]`` in every release run.
      - revision D's RTL equal to revision C's at every port, register and macro pin, by register correspondence,
        with ``scan_en`` and the clock-gate force free; k-induction on yices
      - revision D with the seed gate's enable short of the core reset (``tests/cases/revd_seed_gate_reset.patch``,
-       ``cfg_seed``), and with a macro gate that leaves out the maintenance port
+       ``cfg_seed``), with seed words that hold only through their gates
+       (``tests/cases/revd_seed_hold_gate.patch``, ``cfg_seed``), and with a macro gate that leaves out the maintenance port
        (``tests/cases/revd_macro_gate_maint.patch``); revision C without IDCODE version 4 (``u_tap.dr_shift``)
    * - ``make revd-mutant-proofs`` (``tests/cases/revd_mutants.sby``)
      - revision D with a mutant that changes only when a clock gate opens, and still opens it at every load event
