@@ -65,13 +65,18 @@ $(POWER_OUT)/stamps/$(1)_workload.sha: FORCE $(POWER_MACRO_LIB)
 $(POWER_OUT)/$(1)/workload/clock_pins.json: $(POWER_OUT)/stamps/$(1)_workload.sha
 	$$(call power_run,$(1),workload,$(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/activity/activity.tcl,$(POWER_OUT)/$(1)/workload)
 
-# Worst setup slack of every low-Vt cell in func at the slow corner, for the Vt recovery estimate
-$(POWER_OUT)/$(1)/slack/slack.tsv: $(POWER_OUT)/stamps/$(1)_workload.sha flow/power_slack.tcl
+# Worst setup slack of every low-Vt cell in func at the slow corner, for the Vt recovery estimate. The slack at
+# every endpoint must equal sign-off's timing of the same layout in func at SS, or the table is not written.
+$(POWER_OUT)/$(1)/slack/slack.tsv: $(POWER_OUT)/stamps/$(1)_workload.sha flow/power_slack.tcl scripts/power_slack_check.py
 	mkdir -p $(POWER_OUT)/$(1)/slack
+	rm -f $$@
 	LIB_FILES='$(call corner_libs,SS)' LEF_FILES='$(VIEW_LEFS)' DEF=$(call power_results,$(1))/6_final.def \
 		SPEF=$(POWER_LAYOUTS)/$(1)/parasitics.spef CORE_PERIOD_PS=$(POWER_PERIOD_PS_$(1)) OUT=$(POWER_OUT)/$(1)/slack \
 		$(VIEW_EXE) -no_init -no_splash -threads 1 -exit flow/power_slack.tcl > $(POWER_OUT)/$(1)/slack/slack.log 2>&1 \
 		|| (grep -v WARNING $(POWER_OUT)/$(1)/slack/slack.log | tail -20; exit 1)
+	$(PYTHON) scripts/power_slack_check.py --run $(POWER_OUT)/$(1)/slack/endpoints.tsv \
+		--signoff $(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/timing/func/SS/sta.tsv --out $(POWER_OUT)/$(1)/slack/agreement.json \
+		|| { rm -f $$@; exit 1; }
 
 $(POWER_OUT)/$(1)/workload.json: $(POWER_OUT)/$(1)/workload/clock_pins.json $(POWER_OUT)/$(1)/slack/slack.tsv \
 		scripts/power_breakdown.py scripts/gate_netlist.py
