@@ -1,14 +1,27 @@
 # POWER BASELINE
 # Power of each configuration's final netlist with its extracted parasitics at the typical corner, with the
 # activity that sign-off's power check reads, by group, unit and threshold voltage. Revision A of each grade is
-# also simulated in an idle run and a lookup-only run of the power bench. The layouts and sign-off records are
-# read from POWER_LAYOUTS (the build folder's layout: flow, g1250, revc, g1250_revc and signoff), and every
-# result goes to POWER_OUT. Included from the Makefile.
+# also simulated in an idle run and a lookup-only run of the power bench, and so are revisions C and D where
+# revision D is built. The layouts and sign-off records are read from POWER_LAYOUTS (the build folder's layout:
+# flow, g1250, revc, g1250_revc, revd and signoff), and every result goes to POWER_OUT. Included from the Makefile.
 
 POWER_LAYOUTS ?= build
 POWER_OUT ?= build/power
 POWER_CONFIGS = flow g1250 revc g1250_revc
 POWER_SIMULATED = flow g1250
+
+# Revision D joins once its final layout is in POWER_LAYOUTS, and revision C is then simulated too, for the
+# comparison of the two. POWER_REVD=yes asks for it whether or not the layout is there.
+POWER_REVD ?= $(if $(wildcard $(POWER_LAYOUTS)/revd/results/asap7/montbard_ft/base/6_final.def),yes,no)
+POWER_REVD_INPUTS = $(POWER_LAYOUTS)/revd/results/asap7/montbard_ft/base/6_final.def $(POWER_LAYOUTS)/revd/parasitics.spef \
+	$(POWER_LAYOUTS)/signoff/montbard_ft_revd/report.json
+ifeq ($(POWER_REVD),yes)
+ifneq ($(words $(wildcard $(POWER_REVD_INPUTS))),$(words $(POWER_REVD_INPUTS)))
+$(error revision D's power needs $(filter-out $(wildcard $(POWER_REVD_INPUTS)),$(POWER_REVD_INPUTS)))
+endif
+POWER_CONFIGS += revd
+POWER_SIMULATED += revc revd
+endif
 POWER_RUNS = idle lookups
 POWER_CYCLES = 4000
 POWER_SAIF_SCOPE = montbard_ft_power_tb/dut
@@ -17,10 +30,12 @@ POWER_NAME_flow = montbard_ft
 POWER_NAME_g1250 = montbard_ft_1250mhz
 POWER_NAME_revc = montbard_ft-revc
 POWER_NAME_g1250_revc = montbard_ft_1250mhz-revc
+POWER_NAME_revd = montbard_ft_revd
 POWER_PERIOD_PS_flow = 889
 POWER_PERIOD_PS_g1250 = 800
 POWER_PERIOD_PS_revc = 889
 POWER_PERIOD_PS_g1250_revc = 800
+POWER_PERIOD_PS_revd = 889
 
 power_results = $(POWER_LAYOUTS)/$(1)/results/asap7/montbard_ft/base
 power_period_ns = $(shell $(PYTHON) -c 'print($(POWER_PERIOD_PS_$(1)) / 1000)')
@@ -86,7 +101,7 @@ $(POWER_OUT)/$(1)/workload.json: $(POWER_OUT)/$(1)/workload/clock_pins.json $(PO
 		--slack $(POWER_OUT)/$(1)/slack/slack.tsv --libs $(call corner_libs,TT) --out $$@
 endef
 
-# IDLE AND LOOKUP-ONLY RUNS OF REVISION A
+# IDLE AND LOOKUP-ONLY RUNS
 define power_simulated
 $(POWER_OUT)/stamps/$(1)_activity.sha: FORCE
 	$$(call power_stamp,$(call power_results,$(1))/6_final.v tb/montbard_ft_power_tb.sv models/fakeram_256x128.sv tb/asap7_registers.sv models/ICGx1_ASAP7_75t_R.sv \
@@ -118,5 +133,12 @@ POWER_SUMMARIES = $(foreach config,$(POWER_CONFIGS),$(POWER_OUT)/$(config)/workl
 $(POWER_OUT)/tables.rst: $(POWER_SUMMARIES) scripts/power_tables.py
 	$(PYTHON) scripts/power_tables.py --out $@ $(POWER_SUMMARIES)
 
+# REVISION C AGAINST REVISION D
+# Each run of revision C is followed by the same run of revision D.
+POWER_PAIRS = $(foreach run,workload $(POWER_RUNS),$(POWER_OUT)/revc/$(run).json $(POWER_OUT)/revd/$(run).json)
+
+$(POWER_OUT)/revisions.rst: $(POWER_PAIRS) scripts/power_tables.py
+	$(PYTHON) scripts/power_tables.py --pairs --out $@ $(POWER_PAIRS)
+
 .PHONY: power-baseline
-power-baseline: $(POWER_OUT)/tables.rst
+power-baseline: $(POWER_OUT)/tables.rst $(if $(filter revd,$(POWER_CONFIGS)),$(POWER_OUT)/revisions.rst)

@@ -335,10 +335,21 @@ def main():
     registers = [name for name, instance in by_name.items() if kind_of(instance) == "register"]
     gated = defaultdict(int)
     ungated = defaultdict(int)
+    clocking = {key: defaultdict(lambda: {"gated": 0, "ungated": 0, "gated_clock_pin_mw": 0.0, "ungated_clock_pin_mw": 0.0})
+                for key in ("unit", "vt")}
+    behind_gate = defaultdict(lambda: [0, 0.0])
     candidates = defaultdict(lambda: [0, 0.0])
     for name in registers:
         owner = unit[name]
-        (gated if sink_gate.get(name) else ungated)[owner] += 1
+        gate = sink_gate.get(name)
+        (gated if gate else ungated)[owner] += 1
+        side = "gated" if gate else "ungated"
+        for key, value in (("unit", owner), ("vt", vt_of(by_name[name].master))):
+            clocking[key][value][side] += 1
+            clocking[key][value][f"{side}_clock_pin_mw"] += clock_pins[name]["internal"]
+        if gate:
+            behind_gate[gate][0] += 1
+            behind_gate[gate][1] += clock_pins[name]["internal"]
         clock = pins.get(f"{name}/CLK")
         output = pins.get(f"{name}/QN") or pins.get(f"{name}/Q")
         if clock is None or output is None:
@@ -360,13 +371,18 @@ def main():
             raise SystemExit(f"clock gate {name} has no enable or gated clock activity")
         behind = sum(1 for sink, gate in sink_gate.items() if gate == name)
         gates.append({"gate": name, "unit": unit[name], "registers": behind, "enable_probability": round(enable[1], 4),
+                      "enable_toggles_per_cycle": round(enable[0] / clock_hz, 4),
                       "clocked_share": round(gated_clock[0] / (2.0 * clock_hz), 4),
+                      "register_clock_pins_mw": milliwatts(behind_gate[name][1]),
                       "power_mw": milliwatts(power[name]["total"])})
     summary["gating"] = {
         "registers": len(registers),
         "gated": sum(gated.values()),
         "ungated": sum(ungated.values()),
         "by_unit": {owner: {"gated": gated[owner], "ungated": ungated[owner]} for owner in set(gated) | set(ungated)},
+        "clocking": {key: {value: {field: milliwatts(number) if field.endswith("_mw") else number
+                                   for field, number in entry.items()} for value, entry in sorted(table.items())}
+                     for key, table in clocking.items()},
         "gates": sorted(gates, key=lambda entry: entry["gate"]),
         "candidates": {owner: {"registers": count, "clock_pin_mw": milliwatts(watts)}
                        for owner, (count, watts) in candidates.items()},

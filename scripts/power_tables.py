@@ -19,9 +19,83 @@ def share(part, whole):
     return f"{100.0 * part / whole:.1f}" if whole else "0.0"
 
 
+def difference(before, after):
+    change = f"{after - before:+.3f}"
+    return f"{change} ({100.0 * (after - before) / before:+.1f}%)" if before else change
+
+
+def clocking_rows(summaries, key):
+    """Registers behind a gate and clocked directly, with their clock pins' power, by unit or by Vt."""
+    values = sorted({value for summary in summaries for value in summary["gating"]["clocking"][key]})
+    rows = []
+    for value in values:
+        row = [value]
+        for summary in summaries:
+            entry = summary["gating"]["clocking"][key].get(value)
+            if entry is None:
+                row += ["", ""]
+                continue
+            row += [f"{entry['gated']} / {entry['gated_clock_pin_mw']:.3f}",
+                    f"{entry['ungated']} / {entry['ungated_clock_pin_mw']:.3f}"]
+        rows.append(row)
+    return rows
+
+
+def gate_rows(summaries):
+    """Every gate of the first summary, with its enable's duty and toggles per cycle and its clocked share in each run."""
+    rows = []
+    for entry in summaries[0]["gating"]["gates"]:
+        row = [entry["gate"], entry["unit"], entry["registers"], f"{entry['register_clock_pins_mw']:.3f}"]
+        for summary in summaries:
+            other = next((gate for gate in summary["gating"]["gates"] if gate["gate"] == entry["gate"]), None)
+            row.append(f"{other['enable_probability']:.3f} / {other['enable_toggles_per_cycle']:.3f} / "
+                       f"{other['clocked_share']:.3f}" if other else "")
+        rows.append(row)
+    return rows
+
+
+def pairs(summaries):
+    """Each pair of summaries (before, after) of the same run side by side."""
+    if len(summaries) % 2:
+        raise SystemExit("summaries come in pairs, before and after")
+    befores, afters = summaries[0::2], summaries[1::2]
+    sections = []
+    for before, after in zip(befores, afters):
+        title = f"{before['name']} against {after['name']}"
+        rows = [[group, f"{before['groups'].get(group, {}).get('total_mw', 0.0):.3f}",
+                 f"{after['groups'].get(group, {}).get('total_mw', 0.0):.3f}",
+                 difference(before["groups"].get(group, {}).get("total_mw", 0.0),
+                            after["groups"].get(group, {}).get("total_mw", 0.0))] for group in GROUPS]
+        rows.append(["total", f"{before['total_mw']:.3f}", f"{after['total_mw']:.3f}",
+                     difference(before["total_mw"], after["total_mw"])])
+        sections.append(table(f"Power by group, {title} (mW)", ["group", before["name"], after["name"], "difference"], rows))
+
+        units = sorted(set(before["units"]) | set(after["units"]), key=lambda unit: -before["units"].get(unit, {}).get("total_mw", 0.0))
+        rows = [[unit, f"{before['units'].get(unit, {}).get('total_mw', 0.0):.3f}",
+                 f"{after['units'].get(unit, {}).get('total_mw', 0.0):.3f}",
+                 difference(before["units"].get(unit, {}).get("total_mw", 0.0), after["units"].get(unit, {}).get("total_mw", 0.0))]
+                for unit in units]
+        sections.append(table(f"Power by unit, {title} (mW)", ["unit", before["name"], after["name"], "difference"], rows))
+
+    header = []
+    for summary in (befores[0], afters[0]):
+        header += [f"{summary['name']}, behind a gate", f"{summary['name']}, clocked directly"]
+    for key, label in (("unit", "unit"), ("vt", "threshold voltage")):
+        sections.append(table(f"Registers and their clock pins' power by {label} (registers / mW)", [label] + header,
+                              clocking_rows([befores[0], afters[0]], key)))
+
+    for side in (befores, afters):
+        sections.append(table(f"Clock gates of {side[0]['name'].split()[0]}: enable duty / enable toggles per cycle / "
+                              "share of cycles clocked",
+                              ["gate", "unit", "registers", f"their clock pins, {side[0]['name']} (mW)"]
+                              + [summary["name"] for summary in side], gate_rows(side)))
+    return sections
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pairs", action="store_true", help="summaries in pairs of the same run, before and after")
     parser.add_argument("summaries", nargs="+")
     args = parser.parse_args()
 
@@ -29,6 +103,9 @@ def main():
     names = [summary["name"] for summary in summaries]
     if len(set(names)) != len(names):
         raise SystemExit("two summaries of one name")
+    if args.pairs:
+        Path(args.out).write_text("\n".join(pairs(summaries)))
+        return
     sections = []
 
     # TOTALS
@@ -112,6 +189,12 @@ def main():
         rows.append([unit, entry["gated"], entry["ungated"], candidate["registers"], f"{candidate['clock_pin_mw']:.3f}"])
     sections.append(table(f"Gating by unit, {first['name']}",
                           ["unit", "gated", "clocked directly", "candidates", "candidates' clock pins (mW)"], rows))
+
+    header = []
+    for summary in summaries:
+        header += [f"{summary['name']}, behind a gate", f"{summary['name']}, clocked directly"]
+    sections.append(table("Registers and their clock pins' power by threshold voltage (registers / mW)",
+                          ["threshold voltage"] + header, clocking_rows(summaries, "vt")))
 
     rows = []
     gates = {summary["name"]: {entry["gate"]: entry for entry in summary["gating"]["gates"]} for summary in summaries}
