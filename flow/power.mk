@@ -104,7 +104,8 @@ endef
 # IDLE AND LOOKUP-ONLY RUNS
 define power_simulated
 $(POWER_OUT)/stamps/$(1)_activity.sha: FORCE
-	$$(call power_stamp,$(call power_results,$(1))/6_final.v tb/montbard_ft_power_tb.sv models/fakeram_256x128.sv tb/asap7_registers.sv models/ICGx1_ASAP7_75t_R.sv \
+	$$(call power_stamp,$(call power_results,$(1))/6_final.v tb/montbard_ft_power_tb.sv models/fakeram_256x128.sv tb/asap7_registers.sv \
+		$(wildcard models/ICG*_ASAP7_75t_R.sv) \
 		scripts/power_activity.py scripts/gate_netlist.py,verilator --version; echo $(POWER_CYCLES) $(POWER_RUNS))
 
 $(POWER_OUT)/$(1)/activity/done: $(POWER_OUT)/stamps/$(1)_activity.sha

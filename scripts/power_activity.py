@@ -12,7 +12,7 @@ import gate_netlist  # noqa: E402
 
 BENCH = gate_netlist.PROJECT / "tb" / "montbard_ft_power_tb.sv"
 REGISTER_MODELS = [gate_netlist.PROJECT / "tb" / "asap7_registers.sv",
-                   gate_netlist.PROJECT / "models" / "ICGx1_ASAP7_75t_R.sv"]
+                   *sorted((gate_netlist.PROJECT / "models").glob("ICG*_ASAP7_75t_R.sv"))]
 BENCH_TOP = "montbard_ft_power_tb"
 NET_LINE = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
 DURATION_LINE = re.compile(r"^\(DURATION (\d+)\)$")

@@ -87,7 +87,7 @@ def pairs(summaries):
     for side in (befores, afters):
         sections.append(table(f"Clock gates of {side[0]['name'].split()[0]}: enable duty / enable toggles per cycle / "
                               "share of cycles clocked",
-                              ["gate", "unit", "registers", f"their clock pins, {side[0]['name']} (mW)"]
+                              ["gate", "unit", "sinks", f"their registers' clock pins, {side[0]['name']} (mW)"]
                               + [summary["name"] for summary in side], gate_rows(side)))
     return sections
 
