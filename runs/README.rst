@@ -275,3 +275,13 @@ stage. The record of each run is the ``.rst`` file of its name.
      - not rerouted
      - not rerouted
      - unchanged
+   * - r29_power_slack
+     - 85f9edb
+     - the power baseline's slack run made to equal sign-off's setup timing in ``func`` at SS at every endpoint of
+       release 1.5.1's four layouts; ``make power-baseline`` prepared for revision D
+     - unchanged
+     - unchanged
+     - unchanged
+     - not rerouted
+     - not rerouted
+     - unchanged

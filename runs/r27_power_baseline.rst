@@ -466,10 +466,10 @@ None of these was applied. Savings are at the 1.125 GHz workload (53.233 mW) unl
        (31 ps short at 800 ps). The Integration notes' advice to hold the pins steady gives the same saving at no
        risk.
    * - Swap low-Vt cells with slack to RVT
-     - 0.097 (0.18%); 0.115 (0.19%) at 1.25 GHz
+     - 0.098 (0.18%); 0.116 (0.20%) at 1.25 GHz
      - ``recovery.vt`` in ``workload.json``: the leakage of each LVT or SLVT cell with at least 50 ps of setup
-       slack at its output (func, SS, ``flow/power_slack.tcl``), less its RVT twin's mean leakage (18,216 of 18,407
-       LVT and 3,708 of 3,709 SLVT cells at 1.125 GHz).
+       slack at its output (func, SS, ``flow/power_slack.tcl``, equal to sign-off's timing at every endpoint), less
+       its RVT twin's mean leakage (all 18,407 LVT and 3,709 SLVT cells at 1.125 GHz).
      - One cell's slack does not allow for other swaps on the same path, so this is an upper bound. Most LVT
        cells are the scan flops and clock buffers, which stay in one Vt by the plan. Dynamic power would not move.
    * - Downsize on paths with slack
@@ -521,11 +521,12 @@ each counts a change. The idle and lookup-only figures may therefore read up to 
 What was left out
 -----------------
 
-- Revision C was not simulated idle or lookup-only. Its workload figures are 4 uW and 3 uW above revision A's, from
-  its 46 and 45 added cells, which the other runs would hardly move.
-- The slack run times ``func`` at SS from the SDC. Its worst path is the ``req_ready`` output with the SDC's
-  450 ps output delay (-181.5 ps), which sign-off times by its own port budget. Cells on that path count as without
-  slack, which errs toward a smaller saving.
+- Revision C was not simulated idle or lookup-only here. Its workload figures are 4 uW and 3 uW above revision A's,
+  from its 46 and 45 added cells. A later run at 1.125 GHz gave 41.085 mW idle and 59.296 mW for the lookup stream
+  (runs record Power slack run against sign-off).
+- The slack run first timed the port budgets from the ideal clock edge (``req_ready`` at -181.5 ps). It now
+  times every endpoint as sign-off does, and the Vt figures above are from that run (runs record Power slack run
+  against sign-off).
 - The clock tree and sizing savings are assumed ranges, not measured.
 
 Each script was seen to fail once on a bad input: the power run with a missing SPEF (``no parasitics``) and with

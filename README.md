@@ -75,7 +75,9 @@ Closed:
   `runs/r28_mutant_survivors.rst`, review rows M6 and M7).
 - **Power baseline** of both grades by group, unit and Vt, at the workload and in idle and lookup-only runs, with
   the clock gating's reach and a list of recovery measures (`make power-baseline`, `runs/r27_power_baseline.rst`,
-  Integration notes, section Power). Nothing was changed.
+  Integration notes, section Power). Nothing was changed. Its slack run now equals sign-off's setup timing at
+  every endpoint and fails where it does not, and `make power-baseline` takes revision D's build once it exists
+  and compares it with revision C (`runs/r29_power_slack.rst`).
 - **Release 1.5.1** is commit 2cd7c99: `make signoff` in a clean clone, with the lock beside it, built all five
   designs with the same final DEFs as release 1.5 and ended SIGNOFF PASS for every configuration: `montbard_ft` (31
   checks, 22 of 22 faults, record 23 of 23), `montbard_ft-revb` (32 checks), `montbard_ft-revc` (32 checks, 2 of 2
