@@ -10,18 +10,6 @@ POWER_OUT ?= build/power
 POWER_CONFIGS = flow g1250 revc g1250_revc
 POWER_SIMULATED = flow g1250
 
-# Revision D joins once its final layout is in POWER_LAYOUTS, and revision C is then simulated too, for the
-# comparison of the two. POWER_REVD=yes asks for it whether or not the layout is there.
-POWER_REVD ?= $(if $(wildcard $(POWER_LAYOUTS)/revd/results/asap7/montbard_ft/base/6_final.def),yes,no)
-POWER_REVD_INPUTS = $(POWER_LAYOUTS)/revd/results/asap7/montbard_ft/base/6_final.def $(POWER_LAYOUTS)/revd/parasitics.spef \
-	$(POWER_LAYOUTS)/signoff/montbard_ft_revd/report.json
-ifeq ($(POWER_REVD),yes)
-ifneq ($(words $(wildcard $(POWER_REVD_INPUTS))),$(words $(POWER_REVD_INPUTS)))
-$(error revision D's power needs $(filter-out $(wildcard $(POWER_REVD_INPUTS)),$(POWER_REVD_INPUTS)))
-endif
-POWER_CONFIGS += revd
-POWER_SIMULATED += revc revd
-endif
 POWER_RUNS = idle lookups
 POWER_CYCLES = 4000
 POWER_SAIF_SCOPE = montbard_ft_power_tb/dut
@@ -39,6 +27,17 @@ POWER_PERIOD_PS_revd = 889
 
 power_results = $(POWER_LAYOUTS)/$(1)/results/asap7/montbard_ft/base
 power_period_ns = $(shell $(PYTHON) -c 'print($(POWER_PERIOD_PS_$(1)) / 1000)')
+power_inputs = $(call power_results,$(1))/6_final.def $(call power_results,$(1))/6_final.v $(POWER_LAYOUTS)/$(1)/parasitics.spef \
+	$(foreach file,activity/activity.tcl report.json timing/func/SS/sta.tsv,$(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/$(file))
+
+# Revision D joins once its layout, parasitics and sign-off record are all in POWER_LAYOUTS, and revision C is
+# then simulated too, for the comparison of the two. POWER_REVD=yes asks for it whether or not they are there,
+# and the run then stops at the first missing file.
+POWER_REVD ?= $(if $(filter-out $(wildcard $(call power_inputs,revd)),$(call power_inputs,revd)),no,yes)
+ifeq ($(POWER_REVD),yes)
+POWER_CONFIGS += revd
+POWER_SIMULATED += revc revd
+endif
 
 # The kit's macro Liberty gives the read data a rising_edge arc on a cell with no register, and the power
 # calculation then leaves the read data pins without activity or switching power. The copy read here gives that
@@ -74,6 +73,7 @@ endef
 # WORKLOAD OF EVERY CONFIGURATION
 define power_config
 $(POWER_OUT)/stamps/$(1)_workload.sha: FORCE $(POWER_MACRO_LIB)
+	@for file in $(call power_inputs,$(1)); do [ -f $$$$file ] || { echo "$$$$file: missing"; exit 1; }; done
 	$$(call power_stamp,$(call power_results,$(1))/6_final.def $(POWER_LAYOUTS)/$(1)/parasitics.spef \
 		$(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/activity/activity.tcl $(POWER_TCL_INPUTS),$(VIEW_EXE) -version)
 
