@@ -205,31 +205,26 @@ module fakeram_256x128 (
     return stuck_read(row, data);
   endfunction
 
-  // INPUTS BEFORE THE EDGE
-  // The pins are taken as they stood before the time step of the clock edge. A gated macro clock rises some delta
-  // cycles after the registers' clock, and register models that update at once would otherwise be read new.
-  clocking sampled @(posedge clk);
-    input addr_in, we_in, wd_in, ce_in;
-  endclocking
-
   // READ BEFORE WRITE
-  // A cycle after an edge with ce_in low gives unknown data, and random data in a two-state simulator.
-  always @(sampled) begin : access
+  // A cycle after an edge with ce_in low gives unknown data, and random data in a two-state simulator. The pins
+  // are taken as they stood before the time step of the clock edge ($sampled): a gated macro clock rises some
+  // delta cycles after the registers' clock, and register models that update at once would otherwise be read new.
+  always @(posedge clk) begin : access
     int row;
     logic [BITS-1:0] old;
     logic [BITS-1:0] stored;
-    if (sampled.ce_in) begin
+    if ($sampled(ce_in)) begin
       if (fault_count == 0) begin
-        rd_out <= memory[sampled.addr_in];
-        if (sampled.we_in) begin
-          memory[sampled.addr_in] <= sampled.wd_in;
+        rd_out <= memory[$sampled(addr_in)];
+        if ($sampled(we_in)) begin
+          memory[$sampled(addr_in)] <= $sampled(wd_in);
         end
       end else begin
-        row = decoded_row(sampled.addr_in);
+        row = decoded_row($sampled(addr_in));
         old = memory[row];
         rd_out <= stuck_read(row, old);
-        if (sampled.we_in) begin
-          stored = stored_word(row, old, sampled.wd_in);
+        if ($sampled(we_in)) begin
+          stored = stored_word(row, old, $sampled(wd_in));
           memory[row] <= stored;
 
           // An aggressor cell that makes its transition forces its victim. The victim's update comes after the
