@@ -6,7 +6,9 @@ cd "$(dirname "$0")/.."
 # The views, the final checks and revision B's layout moved out to make signoff, which runs them on every build.
 steps=(test-model macro-race-check signoff-quick "signoff-quick-revision REVISION=c" "counter-unit REVISION=c" revd-rtl-equivalence revd-mutant-proofs place check-place check-floorplan scan-check-placed
        reset-check-placed signoff-early equivalence idle-x-check
-       grade-1250-signoff-design grade-1250-place grade-1250-check-place grade-1250-check-floorplan)
+       grade-1250-signoff-design grade-1250-place grade-1250-check-place grade-1250-check-floorplan
+       "revd-signoff-quick QUICK_GROUPS=lock,design,bench,coverage" "counter-unit REVISION=d" revd-place revd-check-place
+       revd-signoff-early)
 passed=0
 failed=0
 failures=()
