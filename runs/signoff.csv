@@ -104,3 +104,25 @@ montbard_ft_1250mhz-revc,setup_slack_ns,0.016633
 montbard_ft_1250mhz-revc,synth_cells,48134
 montbard_ft_1250mhz-revc,timed_endpoints,107255
 montbard_ft_1250mhz-revc,wire_length_um,872469
+montbard_ft_revd,bench_bist_cycles,5410
+montbard_ft_revd,bench_chain_step_cycles,2
+montbard_ft_revd,bench_cycles,5543
+montbard_ft_revd,bench_hit_latency_cycles,7
+montbard_ft_revd,bench_lookup_rate_permille,1000
+montbard_ft_revd,bench_throughput_permille,941
+montbard_ft_revd,bench_workload_end_ns,4122
+montbard_ft_revd,bench_workload_start_ns,495
+montbard_ft_revd,cell_area_um2,9727.91
+montbard_ft_revd,core_area_um2,40864.8
+montbard_ft_revd,die_area_um2,42578.3
+montbard_ft_revd,excepted_endpoints,8040
+montbard_ft_revd,exceptions,21
+montbard_ft_revd,hold_slack_ns,0.014999
+montbard_ft_revd,max_delays_ns,0.889
+montbard_ft_revd,period_ns,0.889
+montbard_ft_revd,power_mw,67.9919
+montbard_ft_revd,setup_slack_ns,0.03683
+montbard_ft_revd,synth_cells,48303
+montbard_ft_revd,timed_endpoints,105451
+montbard_ft_revd,wire_length_um,900694
+montbard_ft_revd,workload_power_mw,40.9919
