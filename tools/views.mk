@@ -16,7 +16,7 @@ VIEW_FILES = $(VIEWS)/montbard_ft.gds $(VIEWS)/montbard_ft.v $(VIEWS)/montbard_f
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/montbard_ft_$(corner).lib $(VIEWS)/montbard_ft_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/montbard_ft_$(mode).sdc)
 
-.PHONY: views release-views check-views-sdc check-timing-model check-shift-exception scan-check-final \
+.PHONY: views release-views check-views-sdc check-timing-model check-shift-exception check-clock-tree scan-check-final \
 	tap-bist-check-final reset-check-final scan-check-placed reset-check-placed
 
 views: $(VIEW_FILES)
@@ -166,6 +166,26 @@ check-shift-exception: $(FINAL)
 	LIB_FILES='$(call corner_libs,SS)' DATABASE=$(RESULTS)/6_final.odb \
 		$(PNR_EXE) -exit -no_init flow/check_shift_exception.tcl > $(REPORTS)/shift_exception.log 2>&1; \
 		status=$$?; grep -E "^FAULT|^shift exceptions" $(REPORTS)/shift_exception.log | tail -20; exit $$status
+
+# Slew at every clock pin in each mode, with skew and the macro branch's offset, on the hand-off SPEF of each
+# corner, the corners side by side. CLOCK_CHECK_DATABASE and SINK_SLEW_LIMIT let a test case stand in.
+CLOCK_CHECK_WORK ?= $(BUILD)/clock_check
+CLOCK_CHECK_DATABASE ?= $(RESULTS)/6_final.odb
+
+check-clock-tree: $(FINAL) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/montbard_ft_$(corner).spef) $(CHECK_LIB_FILES) \
+		flow/check_clock_tree.tcl flow/clock_report.tcl
+	mkdir -p $(CLOCK_CHECK_WORK)
+	pids=""; \
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) MODES='$(VIEW_MODES)' LIB_FILES='$(call check_libs,$(call corner_code,$(corner)))' \
+		DATABASE=$(CLOCK_CHECK_DATABASE) SPEF=$(VIEWS)/montbard_ft_$(corner).spef REPORT=$(CLOCK_CHECK_WORK)/$(corner).txt \
+		$(PNR_EXE) -exit -no_init flow/check_clock_tree.tcl > $(CLOCK_CHECK_WORK)/$(corner).log 2>&1 & pids="$$pids $$!";) \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in $(VIEW_CORNERS); do grep -h -E "^(FAULT|NOTE|clock tree)|worst tree" $(CLOCK_CHECK_WORK)/$$corner.log | tail -30; done; \
+	head -1 $(CLOCK_CHECK_WORK)/slow.txt; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do grep -h "^$$mode " $(CLOCK_CHECK_WORK)/$$corner.txt; done; done; \
+	if [ $$failed = 0 ]; then echo "CLOCK TREE CHECK PASS"; else echo "CLOCK TREE CHECK FAIL"; fi; \
+	exit $$failed
 
 # The scan and TAP checks drive the netlist as its description says.
 scan-check-final: $(VIEWS)/montbard_ft_test_access.json
