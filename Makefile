@@ -252,12 +252,12 @@ signoff-rebuilt: views
 # if any failed. A release run also plants the faults that need the routed build, and allows no open item.
 SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-floorplan check-final-targets \
-	check-views-sdc check-timing-model $(if $(filter d,$(DESIGN_REVISION)),,idle-x-check)
+	check-views-sdc check-timing-model check-clock-tree $(if $(filter d,$(DESIGN_REVISION)),,idle-x-check)
 
 # The revision's checks run on its own build folder. Its floorplan is revision A's, since the frozen check holds
 # every cell and every layer above M3 to revision A's.
 REVISION_CHECKS = check-shift-exception scan-check-final tap-bist-check-final reset-check-final check-final-targets \
-	check-views-sdc check-timing-model
+	check-views-sdc check-timing-model check-clock-tree
 
 # One grade's sign-off and the project's checks of its final design. The idle-X check simulates revision A's RTL,
 # so revision D's build skips it.

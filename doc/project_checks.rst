@@ -3,8 +3,8 @@ Project checks
 
 Sign-off does not trace scan chains, simulate netlists from X, measure the floorplan targets or compare the views
 with the block, so short scripts of the project cover them. Each was seen to fail on a broken input, and for every
-check but the ECO scripts' own checks, the counter's unit bench and the timing excerpt, sign-off plants such an
-input again as a ``[[fault]]`` in every release run.
+check but the ECO scripts' own checks, the counter's unit bench, the timing excerpt and the clock tree check,
+sign-off plants such an input again as a ``[[fault]]`` in every release run.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,12 @@ input again as a ``[[fault]]`` in every release run.
        fixed cells, each bit on one cell, bit nets on M1 to M3) and the version and manufacturer they give
      - the RTL's chain length left at its placeholder; a bit net with an M4 segment
        (``tests/cases/break_id_nets.py``)
+   * - ``flow/check_clock_tree.tcl`` (``make check-clock-tree``)
+     - in every mode at each corner, on the hand-off SPEF: every register, latch and macro clock pin within the
+       60 ps clock slew, every buffer, inverter and gate input of the trees within its library's limit, and no
+       other cell on a clock net; each clock's skew and the macro branch's lead are reported
+     - revision A's layout with the most loaded leaf buffer of ``clk`` made a BUFx2
+       (``tests/cases/break_clock_tree.tcl``), and the same layout against a sink limit of 40 ps
    * - ``flow/revision.tcl`` (``make revision``)
      - the ECO refuses a manufacturer code ending in 0x7F (or in 0 under a bank), and stops on a pair whose bit is
        on neither cell or joins both

@@ -726,6 +726,13 @@ tighter skew bound did not reduce them. The chains are therefore ordered again a
 above), and ``scan_en``, which no mode times since each holds it constant, is bounded in the flow as the static pin
 it is, without a hold check (runs record Global routing, second part).
 
+The clock slew at every register, latch and macro clock pin is at most 60 ps in every mode at each of the three
+corners, the bound that sign-off sets on register clock pins at the typical corner. The tree is built to it at the
+slow corner, the slowest, and the buffer, inverter and clock gate inputs inside the tree are held to their library's
+limit (320 ps). The skew bound and the macro branch's lead of about 40 ps are aims of the tree's build, which sets the
+branch within 6 ps of its lead at the slow corner on estimated wires. ``make check-clock-tree`` measures slew, skew
+and the lead on the final layout with extracted parasitics (``flow/check_clock_tree.tcl``).
+
 Revisions
 ---------
 
