@@ -53,7 +53,8 @@ sign-off plants such an input again as a ``[[fault]]`` in every release run.
        60 ps clock slew, every buffer, inverter and gate input of the trees within its library's limit, and no
        other cell on a clock net; each clock's skew and the macro branch's lead are reported
      - revision A's layout with the most loaded leaf buffer of ``clk`` made a BUFx2
-       (``tests/cases/break_clock_tree.tcl``), and the same layout against a sink limit of 40 ps
+       (``tests/cases/break_clock_tree.tcl``, its 27 registers at 106.7 ps at SS and over 60 ps at TT), and the
+       same layout against a sink limit of 40 ps (``SINK_SLEW_LIMIT=40``, eight macro clock pins at SS)
    * - ``flow/revision.tcl`` (``make revision``)
      - the ECO refuses a manufacturer code ending in 0x7F (or in 0 under a bank), and stops on a pair whose bit is
        on neither cell or joins both
