@@ -549,7 +549,10 @@ changes and against the budgets. Three faults were found and one figure was corr
      - high
      - Every newly gated register keeps its exact load condition on its D input, so its gate saves clock power and
        nothing else. The proof against revision C leaves the force and ``scan_en`` free.
-     - PENDING
+     - ``make revd-rtl-equivalence`` (revision D's RTL equal to revision C's at every port, register and macro pin
+       with the force and ``scan_en`` free, k-induction on yices), which fails on seed words held only through their
+       gates; revision D's bench ``tap`` (seeds, counters, ``ENTRY_SEL`` and ``ENTRY_DATA`` read under the force, then
+       traffic against the model after it is cleared); sign-off fault ``revd_seed_hold_gate``
    * - D2
      - A spill decided in S5 loads the free bitmap and the window's entry states at the next edge. That condition is
        the resolve's output, with +44 ps (window and resolve) and +34 ps (free bitmap search) at the flops and less
@@ -560,7 +563,9 @@ changes and against the budgets. Three faults were found and one figure was corr
      - With the exact condition on D (D1), a gate's enable is a superset taken from registers a stage earlier: a
        learn or replay held in S4 for the window, its queues and the free bitmap, and the ready register with the
        low counter bits all ones for the lookup counter. No request pin reaches an enable.
-     - PENDING
+     - sign-off ``slack`` of ``montbard_ft_revd`` (gating checks at SS and FF); slack by class against release
+       1.5.1's in runs record Revision D (new register gates +107.7 ps at worst); revision D's bench ``chain`` (257
+       spills, nine pairs in consecutive cycles)
    * - D3
      - Once gated, the chain bank's Liberty power falls from about 3.2 to about 0.4 mW and each main macro's to
        about 2.8 mW, so the drop would be judged with about 23 mW in the macros, not the requirements' 3 mW a macro
@@ -568,13 +573,13 @@ changes and against the budgets. Three faults were found and one figure was corr
      - medium
      - Revision D's limits add 3 mW to each macro (``macro_mw``), so none counts less than 3 mW, and its power goal
        is ``power_mw`` less the 27 mW added.
-     - PENDING
+     - sign-off ``ir`` and the goal ``workload_power_mw`` of ``montbard_ft_revd`` (runs record Revision D)
    * - D4
      - The groups named add up to 2,346 registers and about 3.2 mW, not 2,762 and 3.8 mW.
      - low
      - The plan names 2,762 as all candidates and the named groups as 2,346, with a saving of 3.2 to 3.8 mW. The
        power goal still holds (about 42.6 to 43.2 mW expected).
-     - PENDING
+     - ``make power-baseline``: revision C against revision D by group and unit (runs record Revision D)
 
 Checked and found sound: the macro gating saving (3.03 mW a macro clock, about 6.6 mW at the workload and 27 mW
 idle), the workload and idle targets with the corrected count (about 43 mW and 7 mW), chip enables from registers
