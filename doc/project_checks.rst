@@ -111,6 +111,14 @@ sign-off plants such an input again as a ``[[fault]]`` in every release run.
    * - ``make power-baseline`` (``flow/power_breakdown.tcl``, ``scripts/power_breakdown.py``)
      - each design's power by group, unit and Vt, with its total within 0.5% of sign-off's ``power_mw``
      - a missing SPEF, an activity file cut to half its lines, the other grade's sign-off report
+   * - ``scripts/power_slack_check.py`` (in ``make power-baseline``)
+     - the power run's setup slack at every endpoint in ``func`` at SS equal to sign-off's within 0.5 ps
+     - ``tests/test_power_slack_check.py``: an endpoint missing on either side, a slack moved by -181.5 ps, no
+       sign-off file
+   * - ``make macro-race-check`` (``tb/macro_clock_race_tb.sv``)
+     - the macro model reads its pins as they stood before the edge, driven by the kit's scan flops through the
+       kit's clock gate and buffers in Verilator
+     - the macro model of release 1.5.1 (538 of 1,489 reads wrong, ``MACRO_MODEL=``)
 
 Revision D against revision C
 -----------------------------
