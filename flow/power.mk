@@ -25,6 +25,10 @@ POWER_PERIOD_PS_revc = 889
 POWER_PERIOD_PS_g1250_revc = 800
 POWER_PERIOD_PS_revd = 889
 
+# Revision D's sign-off adds macro_mw of its locked limits to each macro's power.
+POWER_MACRO_MW_revd := $(shell $(PYTHON) -c 'import tomllib; limits = tomllib.load(open("signoff/montbard_ft_revd.limits.toml", "rb")); \
+	print(" ".join(f"--macro-mw {master}={value}" for master, value in limits["power"]["macro_mw"].items()))')
+
 power_results = $(POWER_LAYOUTS)/$(1)/results/asap7/montbard_ft/base
 power_period_ns = $(shell $(PYTHON) -c 'print($(POWER_PERIOD_PS_$(1)) / 1000)')
 power_inputs = $(call power_results,$(1))/6_final.def $(call power_results,$(1))/6_final.v $(POWER_LAYOUTS)/$(1)/parasitics.spef \
@@ -97,7 +101,7 @@ $(POWER_OUT)/$(1)/workload.json: $(POWER_OUT)/$(1)/workload/clock_pins.json $(PO
 		scripts/power_breakdown.py scripts/gate_netlist.py
 	$(PYTHON) scripts/power_breakdown.py --netlist $(call power_results,$(1))/6_final.v --power $(POWER_OUT)/$(1)/workload \
 		--period-ns $(call power_period_ns,$(1)) --name '$(POWER_NAME_$(1)) workload' \
-		--reference $(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/report.json \
+		--reference $(POWER_LAYOUTS)/signoff/$(POWER_NAME_$(1))/report.json $(POWER_MACRO_MW_$(1)) \
 		--slack $(POWER_OUT)/$(1)/slack/slack.tsv --libs $(call corner_libs,TT) --out $$@
 endef
 

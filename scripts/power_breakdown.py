@@ -257,6 +257,8 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--reference", help="sign-off's report.json for this configuration")
     parser.add_argument("--tolerance-pct", type=float, default=0.5)
+    parser.add_argument("--macro-mw", action="append", default=[], metavar="MASTER=MW",
+                        help="power that the sign-off configuration adds to each macro of a master (macro_mw)")
     parser.add_argument("--slack", help="worst setup slack of each low-Vt cell, from flow/power_slack.tcl")
     parser.add_argument("--libs", nargs="*", default=[], help="the typical corner's Liberty files")
     parser.add_argument("--out", required=True)
@@ -420,6 +422,19 @@ def main():
 
     if args.reference:
         reference = json.loads(Path(args.reference).read_text())["figures"]["power_mw"]
+
+        # Sign-off counts each macro at its Liberty power plus the configuration's macro_mw, which this run leaves out.
+        added = 0.0
+        for entry in args.macro_mw:
+            master, _, value = entry.partition("=")
+            count = sum(1 for instance in by_name.values() if instance.master == master)
+            if not count:
+                raise SystemExit(f"{args.name}: no macro {master} in the netlist, for --macro-mw {entry}")
+            added += count * float(value)
+        if added:
+            print(f"{args.name}: sign-off's power_mw less {added:.3f} mW added to the macros")
+            reference -= added
+            summary["signoff_added_macro_mw"] = round(added, 4)
         difference = total * 1000.0 - reference
         summary["signoff_mw"] = round(reference, 4)
         summary["difference_mw"] = round(difference, 4)
