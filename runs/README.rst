@@ -276,7 +276,7 @@ stage. The record of each run is the ``.rst`` file of its name.
      - not rerouted
      - unchanged
    * - r29_power_slack
-     - 85f9edb
+     - f0e48ff
      - the power baseline's slack run made to equal sign-off's setup timing in ``func`` at SS at every endpoint of
        release 1.5.1's four layouts; ``make power-baseline`` prepared for revision D
      - unchanged
@@ -285,3 +285,13 @@ stage. The record of each run is the ``.rst`` file of its name.
      - not rerouted
      - not rerouted
      - unchanged
+   * - r30_revision_d
+     - 64e91f1
+     - revision D routed and signed off: gated macro clocks, 47 new register gates and a clock tree for power;
+       workload 40.99 mW, idle 5.05 mW
+     - +36.8
+     - 0
+     - +15.0
+     - 2 gcell edges, one track each, after six rounds
+     - 0
+     - 9,727.9
