@@ -96,11 +96,11 @@ Views
 -----
 
 Each design's views are written by ``make`` into its build folder: ``build/flow/views`` (1.125 GHz, A),
-``build/revb/views`` (B), ``build/revc/views`` (C), ``build/g1250/views`` (1.25 GHz, A) and
-``build/g1250_revc/views`` (1.25 GHz, C). The LEF abstract is one for all five, unchanged since release 1.0, and is
-committed in ``views/``. The Liberty models are committed as each sign-off holds them to the rebuilt ones:
-``views/`` for the 1.125 GHz grade's revisions A and B, ``views/revc/`` for its revision C, ``views/1250mhz/`` for
-the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
+``build/revb/views`` (B), ``build/revc/views`` (C), ``build/revd/views`` (D), ``build/g1250/views`` (1.25 GHz, A)
+and ``build/g1250_revc/views`` (1.25 GHz, C). The LEF abstract is one for all six, unchanged since release 1.0, and
+is committed in ``views/``. The Liberty models are committed as each sign-off holds them to the rebuilt ones:
+``views/`` for the 1.125 GHz grade's revisions A and B, ``views/revc/`` for its revision C, ``views/revd/`` for its
+revision D, ``views/1250mhz/`` for the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
      - no, its own in each
    * - ``montbard_ft.lef``
      - outline, pins and obstructions
-     - ``views/montbard_ft.lef``, the same for all five
+     - ``views/montbard_ft.lef``, the same for all six
    * - ``montbard_ft_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at SS, TT and FF
      - yes, as above
@@ -130,7 +130,7 @@ the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
      - chains, TAP registers and BIST, with each design's IDCODE and, in the 1.25 GHz grade, capture at 800 ps
      - no, its own in each
    * - IDCODE pair table
-     - ``doc/id_cells.rst``, the same places in all five
+     - ``doc/id_cells.rst``, the same places in all six
      - yes, written by the floorplan script
 
 Changes after release 1.5.1
@@ -211,29 +211,42 @@ Make targets
    * - command
      - what it does
    * - ``make``
-     - the layouts and every hand-off view of all five designs, in the folders listed under Views
+     - the layouts and every hand-off view of all six designs, in the folders listed under Views
    * - ``make GRADE=1250 ...``
      - any target for the 1.25 GHz grade, in its own build folder (also ``make grade-1250-TARGET``)
    * - ``make revision``
      - a revision (``REVISION``: ``b`` by default, a metal-only ECO on revision A's database; ``c``, the functional
        ECO on the base's database, then the IDCODE script); ``REVISION_VERSION`` and ``REVISION_MANUFACTURER`` for
        an IDCODE of a chip's own
+   * - ``make revd-TARGET``
+     - any target of the flow for revision D, on its patched copy of the sources in ``build/revd`` (``revd-all``,
+       ``revd-views``, ``revd-signoff-grade``); ``DESIGN_REVISION=d`` makes a target on a copy already written
    * - ``make revision-equivalence REVISION=c``
      - the project's proof of a revision's final netlist against its patched RTL, in two steps
+   * - ``make revd-rtl-equivalence``, ``make revd-mutant-proofs``
+     - revision D's RTL proved equal to revision C's with the clock-gate force and ``scan_en`` free, and revision D
+       with a mutant that only changes when a gate opens proved equal to revision C, each with tasks that must fail
    * - ``make mutant-proofs``
      - the proofs that mutant survivors are equivalent, or pieces of such proofs, each with a task that must fail
    * - ``make power-baseline``
      - the power of every design's final netlist by group, unit and Vt, at the workload, idle and with a lookup
        stream, into ``build/power``
-   * - ``make counter-unit REVISION=c``
-     - the unit bench of revision C's counter, at and below saturation
+   * - ``make counter-unit REVISION=c`` (or ``d``)
+     - the unit bench of the revision's counter, at and below saturation
+   * - ``make macro-race-check``
+     - the macro model driven by the kit's scan flops through a clock gate, which must read no value of the edge's
+       own time step
+   * - ``make check-clock-tree``
+     - the clock slew at every sink and tree pin in every mode at each corner, with skew and the macro branch's lead,
+       one of the final checks
    * - ``make ci``
      - the CI steps (also ``.ci/run``): the quick sign-off groups (lock, design, bench, coverage, mutants) of
-       revisions A and C, the counter unit bench, the flow through placement with its checks, the early sign-off,
-       the equivalence proof, the idle-pin check, the mutant proofs, and the 1.25 GHz grade's lock and design groups,
+       revisions A and C and revision D's without mutants, the counter unit benches, the macro clock race check, the
+       flow through placement with its checks and the early sign-off of revisions A and D, the equivalence proof, the
+       idle-pin check, the mutant proofs, revision D's proofs, and the 1.25 GHz grade's lock and design groups,
        placement and placement checks
    * - ``make signoff``
-     - the release sign-off of all five designs (the configurations under Designs) and the project's final checks
+     - the release sign-off of all six designs (the configurations under Designs) and the project's final checks
        on each
    * - ``make synth``, ``make place``, ``make global-route``, ``make route``, ``make eco``, ``make final``
      - synthesis and the layout stages

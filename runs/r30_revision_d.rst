@@ -152,6 +152,32 @@ routed 762 nets again.
      - 61.6 / 51.3
      - 78.1 / 55.6
 
+``make check-clock-tree`` measures every clock pin in each mode at each corner from the hand-off SPEF. The four
+modes agree within 0.1 ps. On ``clk`` (12,543 sinks with the macros and latches), slow, typical and fast:
+
+.. list-table:: ``make check-clock-tree``, ``clk``
+   :header-rows: 1
+
+   * - build
+     - worst sink slew (ps, limit 60)
+     - worst tree pin slew (ps)
+     - skew (ps)
+     - macro branch (ps)
+   * - release 1.5.1, revision A
+     - 46.3 / 35.8 / 30.5
+     - 59.9 / 52.1 / 51.1
+     - 27.3 / 22.6 / 23.6
+     - -48.7 / -36.1 / -29.1
+   * - revision D
+     - 40.3 / 27.5 / 24.2
+     - 78.1 / 63.0 / 58.2
+     - 26.8 / 24.1 / 24.5
+     - -49.1 / -36.8 / -30.1
+
+The worst sink is a macro clock pin in both. Revision D's macro pins are driven by their ``ICGx8DC`` gates, and its
+register pins reach 39.1 ps at SS against 29.1 ps, the price of the larger leaf clusters. Slew inside the tree rises
+to 78.1 ps at SS, within the library's limit of 320 ps.
+
 Slack by class
 --------------
 
