@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The views, the final checks and revision B's layout moved out to make signoff, which runs them on every build.
-steps=(test-model macro-race-check signoff-quick "signoff-quick-revision REVISION=c" "counter-unit REVISION=c" place check-place check-floorplan scan-check-placed
+steps=(test-model macro-race-check signoff-quick "signoff-quick-revision REVISION=c" "counter-unit REVISION=c" revd-rtl-equivalence revd-mutant-proofs place check-place check-floorplan scan-check-placed
        reset-check-placed signoff-early equivalence idle-x-check
        grade-1250-signoff-design grade-1250-place grade-1250-check-place grade-1250-check-floorplan
        "revd-signoff-quick QUICK_GROUPS=lock,design,bench,coverage" "counter-unit REVISION=d" revd-place revd-check-place
@@ -13,20 +13,11 @@ passed=0
 failed=0
 failures=()
 
-# The proofs take one thread each, so the mutant proofs (four at a time) and revision D's proofs run beside the
-# other steps, once the patched sources they read are written.
+# The mutant proofs take one thread each, so four of them run beside the other steps.
 mkdir -p build
-make --no-print-directory revision-source REVISION=c > build/ci_sources.log 2>&1
-make --no-print-directory revd-source >> build/ci_sources.log 2>&1
-background=(mutant-proofs "revd-rtl-equivalence revd-mutant-proofs")
-pids=()
-starts=()
-for job in "${background[@]}"; do
-  log=build/ci_$(echo "$job" | tr ' ' '_').log
-  ( for target in $job; do make --no-print-directory $target MUTANT_PROOF_JOBS=4 || exit 1; done ) > "$log" 2>&1 &
-  pids+=($!)
-  starts+=($(date +%s))
-done
+make --no-print-directory mutant-proofs MUTANT_PROOF_JOBS=4 > build/ci_mutant_proofs.log 2>&1 &
+proofs=$!
+proofs_start=$(date +%s)
 
 for step in "${steps[@]}"; do
   echo "=== $step"
@@ -41,21 +32,17 @@ for step in "${steps[@]}"; do
   fi
 done
 
-for index in "${!background[@]}"; do
-  job=${background[$index]}
-  log=build/ci_$(echo "$job" | tr ' ' '_').log
-  echo "=== $job"
-  if wait "${pids[$index]}"; then
-    passed=$((passed + 1))
-    cat "$log"
-    echo "=== $job passed in $(( $(date +%s) - ${starts[$index]} )) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$job")
-    cat "$log"
-    echo "=== $job FAILED in $(( $(date +%s) - ${starts[$index]} )) s"
-  fi
-done
+echo "=== mutant-proofs"
+if wait "$proofs"; then
+  passed=$((passed + 1))
+  cat build/ci_mutant_proofs.log
+  echo "=== mutant-proofs passed in $(( $(date +%s) - proofs_start )) s"
+else
+  failed=$((failed + 1))
+  failures+=(mutant-proofs)
+  cat build/ci_mutant_proofs.log
+  echo "=== mutant-proofs FAILED in $(( $(date +%s) - proofs_start )) s"
+fi
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -81,9 +81,9 @@ Closed:
 - **Gated macro clock in simulation.** The macro model reads its pins as they stood before the clock edge, so a gated
   macro clock that rises after the registers' clock cannot read new values (`make macro-race-check`).
 - **CI** (`.ci/run`, which calls `make ci`) runs the quick sign-off groups of revisions A, C and D, the counter's
-  unit bench of revisions C and D, the macro clock race check, the flow through placement with its checks and the
-  early sign-off of revisions A and D, the equivalence proof, the idle-pin check, the 1.25 GHz grade's lock, design
-  and placement checks, and beside them the mutant proofs and revision D's RTL and mutant proofs. A clean clone of
+  unit bench of revisions C and D, the macro clock race check, revision D's RTL and mutant proofs, the flow through
+  placement with its checks and the early sign-off of revisions A and D, the equivalence proof, the idle-pin check,
+  the 1.25 GHz grade's lock, design and placement checks, and beside them the mutant proofs. A clean clone of
   1dd94e1 with an empty HOME passed 25 of 25 steps in 28 minutes, run beside the release sign-off and the power runs.
 - **Earlier work** (Release notes): revision C of both grades with sign-off's `equiv` deciding both, the second and
   third mutant draws (28 of 30 and 29 of 30 on every RTL), the power baseline, and releases up to 1.5.1.
