@@ -108,7 +108,10 @@ release-views: $(RELEASED_VIEWS) $(RELEASED_TABLE)
 
 # CHECKS OF THE VIEWS
 # The kit's clock gate passes no rising edge in OpenSTA while its enable or test enable is held at 1, as in
-# shift, so the checks take a run-time copy of its library without that arc's condition, as sign-off does.
+# shift, so the checks take a run-time copy of its library without that arc's condition, as sign-off does. With
+# the enable held at 0 and the test enable at 1, as revision D's macro gates are in shift, OpenSTA also holds the
+# output low through the enable pin's gating attribute, so the copy leaves that attribute out too. The gate's setup
+# and hold arcs at its enable stay.
 VIEW_CHECK_WORK = $(BUILD)/views_check
 GATE_LIB = asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 check_libs = $(subst $(PLATFORM_DIR)/lib/NLDM/$(call GATE_LIB,$(1)),$(VIEW_CHECK_WORK)/liberty/$(call GATE_LIB,$(1)),$(call corner_libs,$(1)))
@@ -116,7 +119,7 @@ CHECK_LIB_FILES = $(foreach code,SS TT FF,$(VIEW_CHECK_WORK)/liberty/$(call GATE
 
 $(VIEW_CHECK_WORK)/liberty/asap7sc7p5t_SEQ_RVT_%_nldm_220123.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_%_nldm_220123.lib
 	mkdir -p $(dir $@)
-	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	sed -e '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' -e '/clock_gate_enable_pin : true;/d' $< > $@
 	if cmp -s $< $@; then echo "$@: no clock gate condition found"; exit 1; fi
 
 # Each mode's SDC read back by sta with the netlist and SPEF at each corner, the corners side by side.
