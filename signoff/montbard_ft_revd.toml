@@ -140,8 +140,10 @@ says = "FAULT "
 release = true
 needs = ["$build/results/asap7/montbard_ft/base/6_final.odb", "$build/results/asap7/montbard_ft/base/6_final.v"]
 
+# Revision D's RTL is its patched copy, so the chain length is left at its placeholder there.
 [[fault]]
-patch = "tests/faults/chain_length_placeholder.patch"
+name = "chain_length_placeholder"
+build = "patch -p1 -d $build/source < tests/cases/revd_chain_length_placeholder.patch"
 command = "make check-final-targets DESIGN_REVISION=d BUILD=$build -o $build/results/asap7/montbard_ft/base/3_place.def -o $build/results/asap7/montbard_ft/base/6_final.gds"
 says = "MISS SCAN_CHAIN_LENGTH 0,"
 release = true
