@@ -1,10 +1,12 @@
 Release notes
 =============
 
-Release 1.5.1 is commit 2cd7c99. It holds the five designs of release 1.5, with the same final DEFs: revision
-A of each grade, built from the RTL, revision B of the 1.125 GHz grade, and revision C of each grade, which adds
-clearing reads of the counters by a functional ECO. All are built by ``make`` from one checkout and signed off by
-``make signoff``.
+Release 1.5.1 is commit 2cd7c99. It holds five designs: revision A of each grade, built from the RTL, revision B
+of the 1.125 GHz grade, and revision C of each grade, which adds clearing reads of the counters by a functional ECO.
+Release 1.6 adds revision D of the 1.125 GHz grade, built again from its RTL for lower power with revision C's
+function, and is not yet made: its release run on commit 1dd94e1 passed the five designs of release 1.5.1 with the
+same final DEFs and failed revision D on two defects of the project's own files, which later commits fix (Release
+run of 1.6 below). All six are built by ``make`` from one checkout and signed off by ``make signoff``.
 
 .. list-table:: Designs
    :header-rows: 1
@@ -46,13 +48,21 @@ clearing reads of the counters by a functional ECO. All are built by ``make`` fr
      - the same functional ECO on the grade's revision A final database, then the IDCODE script
      - ``signoff/montbard_ft_1250mhz_revc.toml`` (``montbard_ft_1250mhz-revc``)
      - ``9858f49e0d67``
+   * - 1.125 GHz grade, revision D
+     - 889 ps
+     - ``32'h44d46001``, version 4, manufacturer 0
+     - the RTL with revision C's and D's patches through the whole flow, with a clock tree for power, ``make
+       revd-all``
+     - ``signoff/montbard_ft_revd.toml`` (``montbard_ft_revd``)
+     - ``149c153685e0``
 
-Release sign-off
-----------------
+Release run of 1.6
+------------------
 
-``make signoff`` in a clean clone of commit 2cd7c99, with the lock beside it, took 144 minutes. It built all
-five designs, with the same final DEFs as release 1.5, and ran the whole sign-off of each with ``--release`` and the
-project's final checks on each.
+``make signoff`` in a clean clone of commit 1dd94e1, with the lock beside it, took 190 minutes. It built all six
+designs, the five of release 1.5.1 with the same final DEFs as release 1.5.1 and revision D with the same final DEF
+as its recorded build (``149c153685e0``), and ran the whole sign-off of each with ``--release`` and the project's
+final checks on each.
 
 .. list-table::
    :header-rows: 1
@@ -85,12 +95,30 @@ project's final checks on each.
    * - ``montbard_ft_1250mhz-revc``
      - SIGNOFF PASS, 32 checks
      - 2 of 2
-     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20
      - held
+   * - ``montbard_ft_revd``
+     - SIGNOFF FAIL, 30 checks passed, ``faults`` failed
+     - 18 of 19
+     - 27 of 30, 20 of 20
+     - 24 of 24 within 2%
 
-The project's final checks (shift exception, scan, TAP and BIST, reset, floorplan or final targets, views' SDC,
-timing models and, for revision A of both grades, the idle-pin check) passed on all five. Coverage is 99.19% of
-lines and 98.83% of branches on the released RTL and 99.19% and 98.84% on revision C's.
+The project's final checks passed on the five designs of release 1.5.1 and on revision D but for one. The two
+failures on revision D:
+
+- The fault ``chain_length_placeholder`` patched revision A's ``rtl/montbard_ft.sv``, which revision D's check never
+  reads, since its RTL is the patched copy. The fault now patches the copy (``tests/cases/revd_chain_length_placeholder.patch``),
+  and the check then prints ``MISS SCAN_CHAIN_LENGTH 0, stitched 530`` and fails, as the fault requires (run by hand
+  on the same build; a sign-off run with ``--only`` leaves out the faults that only a release plants).
+- ``make check-views-sdc`` found 963 unconstrained endpoints in ``shift``: the data pins of the registers that take
+  the macros' read data. OpenSTA held each macro gate's output low there, because the gate's enable, the chip enable,
+  is held at 0 in shift while its test enable is 1. The check's copy of the gate library now leaves out the enable
+  pin's gating attribute as well, and the check passes on revision D in every mode at each corner (``worst slack``
+  in shift: setup 458.1 ps, hold 29.6 ps at SS) and still on revision A.
+
+Coverage is 99.39% of lines and 99.30% of branches on the released RTL and on revision C's, and 99.40% and 99.31%
+on revision D's. The 1.25 GHz grade's revision C scored 27 of 30 mutants against 28 of 30 in release 1.5.1:
+mutant 27, which design review row M4 proves equivalent, survived there as it does on revision A of both grades.
 
 Views
 -----
@@ -133,19 +161,29 @@ revision D, ``views/1250mhz/`` for the 1.25 GHz grade's revision A and ``views/1
      - ``doc/id_cells.rst``, the same places in all six
      - yes, written by the floorplan script
 
-Changes after release 1.5.1
----------------------------
+Changes after release 1.5.1 (release 1.6, not yet made)
+-------------------------------------------------------
 
-These commits are not released. No RTL, constraint or layout changed, so the final DEFs and the release sign-off
-of 1.5.1 stand for the layouts.
+Revision A, B and C's RTL, scripts, netlists and final DEFs are unchanged.
 
+- Revision D of the 1.125 GHz grade (Specification, section Revision D; runs record Revision D): the macros' clocks
+  gated by their chip enables, 47 new gates on register groups that hold, each keeping revision C's load condition
+  on D, a clock tree for power and IDCODE version 4, with the outline, pins, pin order and LEF of release 1.0. Its
+  workload power is 41.0 mW against revision C's 53.2 mW, and 5.1 mW idle against 41.1 mW.
+- ``make revd-rtl-equivalence`` proves revision D's RTL equal to revision C's with the clock-gate force and
+  ``scan_en`` free, and ``make revd-mutant-proofs`` proves its survivor on a new line.
+- The macro model reads its pins as they stood before the clock edge (``make macro-race-check``).
+- ``make check-clock-tree`` joins the final checks of every design.
+- ``make power-baseline`` times as sign-off does (runs record Power slack run against sign-off) and compares
+  revision C with revision D.
 - The ``walker`` run writes a seed while a request of a key walks and sends requests of that key during the walk and
-  its replay, which catches two mutant survivors argued equivalent before (design review M8). The Specification's
-  section Hash and the Interface's Latency and order now say what happens. Bench, coverage and mutant figures of
-  the four RTL configurations were taken again on commit 744621e.
-- ``make mutant-proofs`` proves mutant 27 of the default draw on the released RTL and further survivors in full or
-  in part, runs its files side by side, and runs beside the other CI steps (runs record Mutant survivors, second
-  part).
+  its replay, which catches two mutant survivors argued equivalent before (design review M8). ``make mutant-proofs``
+  proves mutant 27 of the default draw on the released RTL and further survivors in full or in part (runs record
+  Mutant survivors, second part).
+
+Commits after 1dd94e1 fix the two defects of the release run (revision D's chain length fault and the view checks'
+library copy) and change documents, CI and the power baseline's scripts. They change no RTL, constraint or layout
+script.
 
 Release 1.5.1: changes from release 1.5
 ---------------------------------------
@@ -190,6 +228,10 @@ Release 1.4: changes from release 1.3
 Earlier releases
 ----------------
 
+Release 1.5.1 is commit 2cd7c99: ``make signoff`` in a clean clone ended SIGNOFF PASS for ``montbard_ft`` (31 checks,
+22 of 22 faults, record 23 of 23), ``montbard_ft-revb`` (32 checks), ``montbard_ft-revc`` (32 checks, 2 of 2 faults),
+``montbard_ft_1250mhz`` (31 checks, 18 of 18 faults) and ``montbard_ft_1250mhz-revc`` (32 checks, 2 of 2 faults),
+with the project's final checks passed on all five, in 144 minutes.
 Release 1.5 was commit ad35191: ``make signoff`` in a clean clone ended SIGNOFF PASS for ``montbard_ft`` (31 checks,
 22 of 22 faults, record 23 of 23), ``montbard_ft-revb`` (32 checks), ``montbard_ft-revc`` (32 checks) and
 ``montbard_ft_1250mhz`` (31 checks), with the project's final checks passed on all five, in 132 minutes.

@@ -224,8 +224,10 @@ Sign-off
 The whole sign-off of ``signoff/montbard_ft_revd.toml`` with ``--record`` on commit 64e91f1 passed 29 checks and
 failed one: the fault ``floorplan_bad``, whose command failed without the fault because the build had no stage DEFs
 yet (``2_1_floorplan.def`` is written by ``make revd-layout-defs``, which ``make`` runs and the layout target does
-not). With them written, ``--only faults`` passed 10 of 10. The release run of ``make signoff`` signs off revision D
-from a clean checkout (Release notes).
+not). With them written, ``--only faults`` passed 10 of 10. The release run of ``make signoff`` on 1dd94e1 then
+passed 30 checks and failed one release fault, whose patch never reached revision D's RTL copy, and the project's
+view check found the macro read paths unclocked in ``shift``; both are fixed (Release notes, Release run of 1.6), so
+revision D has no SIGNOFF PASS yet.
 
 .. code-block:: text
 

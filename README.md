@@ -16,7 +16,8 @@ clearing reads of the seven counters at 0x0C0 to 0x0D8, made as a functional ECO
 in the 1.125 GHz grade, revision A's in the 1.25 GHz grade), with IDCODE version 3. Revision D of the 1.125 GHz grade
 is built again from its RTL for lower power: revision C's function, the macros' clocks gated by their chip enables,
 47 new gates on register groups that hold their value, a clock tree built for power and IDCODE version 4
-(`eco/revision_d.patch`, `make revd-all`). All six keep the outline, pins and LEF of release 1.0 (Integration notes,
+(`eco/revision_d.patch`, `make revd-all`), not yet released. All six keep the outline, pins and LEF
+of release 1.0 (Integration notes,
 sections Grades, Revisions and Counters and revision C; Specification, section Revision D; Release notes).
 
 ![cells of the routed layout of revision D: macros, channel logic (yellow), window (green), drawn by make revd-route-picture](doc/layout_route_revd.png)
@@ -85,9 +86,19 @@ Closed:
   placement with its checks and the early sign-off of revisions A and D, the equivalence proof, the idle-pin check,
   the 1.25 GHz grade's lock, design and placement checks, and beside them the mutant proofs. A clean clone of
   1dd94e1 with an empty HOME passed 25 of 25 steps in 28 minutes, run beside the release sign-off and the power runs.
+- **Release run of 1.6** on commit 1dd94e1 (`make signoff` in a clean clone, with the lock beside it, 190 minutes):
+  the five designs of release 1.5.1 built with the same final DEFs and ended SIGNOFF PASS with their final checks,
+  and revision D built with the same final DEF as its recorded layout. Revision D's sign-off failed one fault, whose
+  patch never reached its RTL copy, and its view check found the macro read paths unclocked in `shift` because
+  OpenSTA held the macro gates low; both are fixed and checked on revision D (Release notes, Release run of 1.6).
 - **Earlier work** (Release notes): revision C of both grades with sign-off's `equiv` deciding both, the second and
   third mutant draws (28 of 30 and 29 of 30 on every RTL), the power baseline, and releases up to 1.5.1.
 Open and known limits:
+
+- **Release 1.6 is not made, and revision D has no SIGNOFF PASS yet.** Its recorded run on 64e91f1 passed 29 checks
+  and failed `faults` for want of the stage DEFs (10 of 10 with them written), and the release run of 1dd94e1 passed
+  30 checks and failed one release fault, since fixed. The release run must be repeated from a clean checkout;
+  until then release 1.5.1 (commit 2cd7c99) is the release.
 
 - Sign-off's `rtl` check rests 5 of 39,420 compare points (the window's `used` count) on random cycles, not on a
   proof. The project's equivalence proof and sign-off's `equiv` prove them.
