@@ -27,6 +27,8 @@ module ft_apb_if (
   logic owner;    // the transfer on the bus issued the command in flight
   logic access;
   logic issue;
+  logic pready_q;
+  logic pslverr_q;
 
   // SYNCHRONIZERS
   ft_reset_sync u_presetn_sync (
@@ -82,31 +84,36 @@ module ft_apb_if (
   end
 
   // COMPLETION
+  // The synchronized APB reset holds apb_pready and apb_pslverr low from the edge where it rises, one edge before
+  // it clears their registers, so that no transfer ends while the APB side is in reset.
   always_ff @(posedge apb_pclk) begin
     if (apb_rst) begin
       owner <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
     end else if (issue) begin
       owner <= 1'b1;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
     end else if (owner && core_in_reset) begin
       owner <= 1'b0;
-      apb_pready <= 1'b1;
-      apb_pslverr <= 1'b1;
+      pready_q <= 1'b1;
+      pslverr_q <= 1'b1;
     end else if (owner && ack_seen) begin
       owner <= 1'b0;
-      apb_pready <= 1'b1;
-      apb_pslverr <= cmd_err;
+      pready_q <= 1'b1;
+      pslverr_q <= cmd_err;
     end else if (access && !owner && core_in_reset) begin
-      apb_pready <= 1'b1;
-      apb_pslverr <= 1'b1;
+      pready_q <= 1'b1;
+      pslverr_q <= 1'b1;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
     end
   end
+
+  assign apb_pready = pready_q & ~apb_rst;
+  assign apb_pslverr = pslverr_q & ~apb_rst;
 
   always_ff @(posedge apb_pclk) begin
     if (owner && core_in_reset) begin

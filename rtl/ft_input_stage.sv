@@ -71,8 +71,10 @@ module ft_input_stage
     end
   end
 
-  assign req_ready = ready_q;
-  assign accepted = req_valid & ready_q;
+  // The synchronized core reset holds req_ready low from the edge where it rises, one edge before it clears the
+  // ready register, so that no request is accepted while the core is in reset.
+  assign req_ready = ready_q & ~rst;
+  assign accepted = req_valid & req_ready;
   assign replay_inject = inject_q;
   assign window_stall = stall_q;
 

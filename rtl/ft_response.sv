@@ -24,9 +24,11 @@ module ft_response
     end
   end
 
-  // Fields read zero between responses.
+  // Fields read zero between responses, and from the edge where the core reset clears rsp_valid.
   always_ff @(posedge clk) begin
-    if (s5_valid) begin
+    if (rst) begin
+      rsp <= '0;
+    end else if (s5_valid) begin
       rsp <= s5_response;
     end else if (walker_valid) begin
       rsp <= walker_response;
