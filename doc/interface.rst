@@ -58,7 +58,7 @@ pair, which changes on the falling edge of ``tap_tck``. The edge column gives th
      - 16
      - ``clk``
      - west
-     - returned unchanged in the response
+     - returned unchanged in the response, need not be unique
    * - ``req_learn``
      - in
      - 1
@@ -377,8 +377,10 @@ not. Where the order of two responses is free, the table says so.
      - Acceptance stops once the write reaches the core. Requests already accepted finish normally.
    * - indirect access in mid-traffic
      - Acceptance stops; requests in flight finish and their placements are written. Then the one row is read or
-       written and acceptance resumes. Requests accepted before the command see the table before it; those accepted
-       after see it after.
+       written and acceptance resumes. Requests accepted before the command's setup cycle see the table before it.
+       Those accepted after its transfer ends see it after, provided the ``clk`` period is below 1.5 ``apb_pclk``
+       periods (as at the stated clocks). With a slower ``clk`` this holds from the third ``clk`` edge after the
+       transfer ends. For requests accepted in between, the order is free.
    * - ``CTRL.clear`` in mid-traffic
      - As for an indirect access. Requests accepted before the clear are answered normally, and the clear then
        erases every entry, theirs included. Counters are kept.
@@ -419,8 +421,8 @@ A transfer ends with ``apb_pslverr`` high, and changes no register but ``ENTRY_C
   running (the start is ignored);
 - the core is in reset, or the APB side has not yet seen its reset end.
 
-A write of ``BIST_CTRL`` with bit 0 at 0, and a ``CTRL.clear`` while a clear is pending or running, are ignored
-without an error.
+A write of ``BIST_CTRL`` with bit 0 at 0 is ignored without an error. A ``CTRL`` write with clear at 1 while a
+clear is pending or running ends without an error and starts no second clear, and its other fields are written.
 
 Register map
 ~~~~~~~~~~~~
@@ -439,8 +441,8 @@ ignore writes.
    * - 0x000
      - CTRL
      - RW
-     - [0] enable (0); [1] pause (0); [2] clear, write 1 to start a table clear, reads 1 while pending or running;
-       [3] counter_clear, write 1 to clear every counter, reads 0
+     - [0] enable (0); [1] pause (0); [2] clear, write 1 to start a table clear, reads 1 while any clear is pending
+       or running, as ``STATUS.clearing``; [3] counter_clear, write 1 to clear every counter, reads 0
    * - 0x004
      - STATUS
      - RO
@@ -511,14 +513,16 @@ Rows and indirect access
 
 A main-table row holds the key in bits 103:0 and its valid bit in bit 104. A row of sub-table 0 way 0 also holds the
 chain head of its bucket, valid in bit 105 and entry number in bits 113:106. A chain-bank row holds the key in bits
-103:0, valid in 104, next valid in 105 and the next entry in 113:106. Every other bit is 0.
+103:0, valid in 104, next valid in 105 and the next entry in 113:106. Every other bit has no effect. The block
+writes it 0, and an indirect write stores it as given.
 
 An indirect command waits until the block is quiet, then reads or writes the whole row, and ``ENTRY_CMD.busy``
 falls. ``STATUS.entry_busy`` and ``ENTRY_CMD.busy`` stay high through the cycle in which the command completes. A
 write replaces every bit, so software that changes a key in sub-table 0 way 0 writes back the head bits it read. A
 write to the chain bank frees or takes that entry's place in the free list from the bit 104 written. The walker
 compares only entries whose valid bit is 1 and follows the next pointer while next valid is 1, so software unlinks
-an aged chain entry by rewriting the row that points to it.
+an aged chain entry by rewriting the row that points to it. It does so before it writes the entry with valid 0,
+since that write frees the entry for the next spill.
 
 BIST
 ~~~~
@@ -717,6 +721,4 @@ The block asks no hold time of either. In scan shift every clock runs at 10 ns f
 notes and the description that ``make views`` writes give the chain order, the inversions and the clocks of each
 chain.
 
-With ``scan_en`` high no macro is read or written, so the table keeps its contents. A BIST run during that time
-reads nothing, sets no fail bit and ends done, and the clear that follows it resets the free list, which is held in
-registers, while the rows stay as they were.
+Scan shift overwrites every flop, so ``rst_n`` must be applied after the scan modes, before functional use or BIST.
