@@ -793,6 +793,9 @@ module montbard_ft_tb;
       end else begin
         reset_edges = 0;
       end
+      if (reset_edges == 3 && req_ready !== 1'b0) begin
+        fail("req_ready not low at the third edge of a core reset");
+      end
       if (reset_edges >= 4) begin
         if (reset_edges == 4) begin
           drop_outstanding();
@@ -805,6 +808,9 @@ module montbard_ft_tb;
         end
         if (rsp_valid !== 1'b0) begin
           fail("rsp_valid not low while the core is in reset");
+        end else if (rsp_tag !== '0 || rsp_hit !== 1'b0 || rsp_learned !== 1'b0 || rsp_full !== 1'b0
+                     || rsp_index !== '0) begin
+          fail("response outputs not 0 while the core is in reset");
         end
       end else begin
         check_response_edge(cycle);
@@ -864,7 +870,7 @@ module montbard_ft_tb;
       apb_reset_edges = 0;
       apb_idle_edges++;
     end
-    if (monitor_on && apb_reset_edges >= 4 && apb_pready !== 1'b0) begin
+    if (monitor_on && apb_reset_edges >= 3 && apb_pready !== 1'b0) begin
       fail("apb_pready not low while the APB side is in reset");
     end
   end
@@ -3953,6 +3959,159 @@ module montbard_ft_tb;
     bist_expect('0, "TAP start after the core resets");
   endtask
 
+  // TEST: RESET EDGES
+  // Edge k of a reset is the k-th rising edge of its clock that samples the reset pin low. Each synchronized
+  // reset is high from edge 2, so the last request may be accepted and the last transfer may end at edge 2.
+  localparam int RESET_EDGE_TRIALS = 24;
+  localparam int LAST_OPEN_EDGE = 2;
+
+  bit edge_stream_stop = 1'b0;
+
+  // Requests in every cycle, with no idle cycle between them
+  task automatic stream_requests();
+    int id;
+    while (!edge_stream_stop) begin
+      send(fresh_key(), $urandom_range(3, 0) == 0, id);
+    end
+  endtask
+
+  function automatic bit response_fields_zero();
+    return rsp_tag === '0 && rsp_hit === 1'b0 && rsp_learned === 1'b0 && rsp_full === 1'b0 && rsp_index === '0;
+  endfunction
+
+  task automatic core_reset_edge_trial(input int trial, output int last_accept, output bit response_in_reset);
+    last_accept = 0;
+    response_in_reset = 1'b0;
+    @(posedge clk);
+    #($urandom_range(870, 20) / 1000.0);
+    rst_n = 1'b0;
+    for (int k = 1; k <= CORE_RESET_CYCLES; k++) begin
+      @(posedge clk);
+      if (req_valid === 1'b1 && req_ready === 1'b1) begin
+        last_accept = k;
+      end
+      if (rsp_valid === 1'b1 && k > 1) begin
+        response_in_reset = 1'b1;
+      end
+      if (rsp_valid !== 1'b1 && !response_fields_zero()) begin
+        fail($sformatf("core reset %0d, edge %0d: rsp_valid low with tag %h hit %b learned %b full %b index %h",
+                       trial, k, rsp_tag, rsp_hit, rsp_learned, rsp_full, rsp_index));
+      end
+      if (k == 6) begin
+        edge_stream_stop = 1'b1;
+        send_abort = 1'b1;
+      end
+    end
+    @(negedge clk);
+    send_abort = 1'b0;
+    rst_n = 1'b1;
+    enabled = 1'b0;
+    ready_must_be_low = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      @(posedge clk);
+      if (rsp_valid !== 1'b1 && !response_fields_zero()) begin
+        fail($sformatf("core reset %0d, %0d edges after its end: rsp_valid low with response fields set", trial, k));
+      end
+    end
+  endtask
+
+  task automatic apb_reset_edge_trial(input int trial, output int last_ready, output bit ended_in_reset);
+    logic [31:0] value;
+    bit slverr;
+    bit completed;
+    last_ready = 0;
+    ended_in_reset = 1'b0;
+    fork
+      apb_transfer(1'b0, ADDR_SEED + 12'(4 * (trial % 4)), '0, value, slverr, completed);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge apb_pclk);
+        repeat (trial % 6) begin
+          @(posedge apb_pclk);
+        end
+        #(0.2 + 0.9 * (trial / 6));
+        apb_presetn = 1'b0;
+        for (int k = 1; k <= APB_RESET_CYCLES; k++) begin
+          @(posedge apb_pclk);
+          if (apb_pready === 1'b1) begin
+            last_ready = k;
+            ended_in_reset = 1'b1;
+          end
+        end
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+    join
+    if (completed && !slverr && value !== reset_seed(0)[32 * (trial % 4) +: 32]) begin
+      fail($sformatf("APB reset %0d: read ended at edge %0d returned %h", trial, last_ready, value));
+    end
+  endtask
+
+  task automatic test_reset_edges();
+    logic [31:0] value;
+    int last;
+    int at_open_edge;
+    int responses_in_reset;
+    int transfers_in_reset;
+    bit seen;
+    watchdog_ns = 400000.0;
+    start_traffic();
+
+    // core reset in mid-traffic with req_valid high in every cycle, rst_n falling at a random phase
+    at_open_edge = 0;
+    responses_in_reset = 0;
+    for (int trial = 0; trial < RESET_EDGE_TRIALS; trial++) begin
+      edge_stream_stop = 1'b0;
+      fork
+        stream_requests();
+        begin
+          repeat ($urandom_range(120, 40)) begin
+            @(negedge clk);
+          end
+          core_reset_edge_trial(trial, last, seen);
+        end
+      join
+      if (last > LAST_OPEN_EDGE) begin
+        fail($sformatf("core reset %0d: a request was accepted at edge %0d, while the core was in reset", trial,
+                       last));
+      end
+      if (last == LAST_OPEN_EDGE) begin
+        at_open_edge++;
+      end
+      if (seen) begin
+        responses_in_reset++;
+      end
+      restart_after_core_reset("core reset in a request stream");
+    end
+    $display("FIGURE reset_edges_last_accept_at_edge_2 %0d of %0d", at_open_edge, RESET_EDGE_TRIALS);
+    $display("FIGURE reset_edges_responses_in_flight %0d of %0d", responses_in_reset, RESET_EDGE_TRIALS);
+    if (at_open_edge < RESET_EDGE_TRIALS / 2 || responses_in_reset < RESET_EDGE_TRIALS / 2) begin
+      fail("too few core resets met a request at edge 2 or a response in flight to judge the edges");
+    end
+    wait_drain(2000);
+
+    // APB reset in each apb_pclk cycle of a read, at four phases
+    transfers_in_reset = 0;
+    for (int trial = 0; trial < RESET_EDGE_TRIALS; trial++) begin
+      apb_reset_edge_trial(trial, last, seen);
+      if (last > LAST_OPEN_EDGE) begin
+        fail($sformatf("APB reset %0d: apb_pready high at edge %0d, while the APB side was in reset", trial, last));
+      end
+      if (seen) begin
+        transfers_in_reset++;
+      end
+    end
+    $display("FIGURE reset_edges_transfers_ending_after_the_fall %0d of %0d", transfers_in_reset,
+             RESET_EDGE_TRIALS);
+    if (transfers_in_reset == 0) begin
+      fail("no APB reset met a transfer ending after the fall, so the edges were not judged");
+    end
+    read_ok(ADDR_CTRL, value);
+    if (value !== 32'h1) begin
+      fail($sformatf("CTRL %h after the APB resets", value));
+    end
+  endtask
+
   // TEST: RESETS
   bit background_stop = 1'b0;
   key_t background_keys [$];
@@ -4380,7 +4539,7 @@ module montbard_ft_tb;
     end
     $display("montbard_ft_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     model_reset();
-    if (!(test_name inside {"workload", "lookup_rate", "latency", "chain", "window", "walker", "apb", "bist", "bist_fault", "tap", "resets", "random"})) begin
+    if (!(test_name inside {"workload", "lookup_rate", "latency", "chain", "window", "walker", "apb", "bist", "bist_fault", "tap", "resets", "reset_edges", "random"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4471,6 +4630,14 @@ module montbard_ft_tb;
     wait (run_go);
     if (test_name == "resets") begin
       test_resets();
+      end_of_run();
+    end
+  end
+
+  initial begin : run_reset_edges
+    wait (run_go);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
       end_of_run();
     end
   end
