@@ -274,8 +274,9 @@ def main():
     reset_flop = find_flop(netlist, r"^u_reset_sync\.rst\$")
 
     # ZEROING TREE
-    # Its root is the one gate, not a buffer or inverter, whose inputs are counter_clear and the core reset
-    # through buffers and inverters alone.
+    # Its roots are the gates, not buffers or inverters, whose inputs are counter_clear and the core reset
+    # through buffers and inverters alone. The layout may copy the root gate, and a root may give the zeroing
+    # condition or its complement, so every polarity is taken against counter_clear or reset.
     clear_nets = tree_of(netlist, qn(netlist, clear_flop))
     reset_nets = tree_of(netlist, qn(netlist, reset_flop))
     roots = set()
@@ -286,17 +287,25 @@ def main():
             inputs = [n for _, n in netlist.inputs(load)]
             if len(inputs) == 2 and any(n in reset_nets for n in inputs):
                 roots.update(netlist.output(load))
-    if len(roots) != 1:
-        raise SystemExit("zeroing roots found: %s" % sorted(roots))
-    root = roots.pop()
-    tree = tree_of(netlist, root)
+    if not roots:
+        raise SystemExit("no zeroing root found")
+    roots = sorted(roots)
 
     leaf_values = {}
     memo = {}
     clear = ~netlist.evaluate(qn(netlist, clear_flop), leaf_values, memo) & MASK
     reset = ~netlist.evaluate(qn(netlist, reset_flop), leaf_values, memo) & MASK
+    either = clear | reset
+    tree = {}
+    for root in roots:
+        root_value = netlist.evaluate(root, leaf_values, memo)
+        if root_value not in (either, ~either & MASK):
+            raise SystemExit("zeroing root %s is neither counter_clear or reset nor its complement" % root)
+        inverted = root_value != either
+        tree.update({net: polarity ^ inverted for net, polarity in tree_of(netlist, root).items()})
+    root = " ".join(roots)
     for net, polarity in tree.items():
-        expected = (clear | reset) ^ (MASK if polarity else 0)
+        expected = either ^ (MASK if polarity else 0)
         if netlist.evaluate(net, leaf_values, memo) != expected:
             raise SystemExit("zeroing tree net %s is not %scounter_clear or reset" % (net, "not " if polarity else ""))
 
@@ -342,7 +351,24 @@ def main():
         frontier.sort()
         if len(frontier) > FRONTIER_LIMIT:
             raise SystemExit("counter %d: %d nets cut bit 0's fan-in, more than %d" % (index, len(frontier), FRONTIER_LIMIT))
+
+        # A net that the synthesis or the layout duplicated, equal to another of the frontier or its complement
+        # on random values of their leaves, takes that net's column, so the table runs over independent nets.
+        probe_leaves, probe_memo = {}, {}
+        probe = {net: netlist.evaluate(net, probe_leaves, probe_memo) for net in frontier}
+        copies = {}
+        independent = []
+        for net in frontier:
+            for other in independent:
+                if probe[net] in (probe[other], ~probe[other] & MASK):
+                    copies[net] = (other, probe[net] != probe[other])
+                    break
+            else:
+                independent.append(net)
+        frontier = independent
         columns = {net: column(position) for position, net in enumerate(frontier)}
+        for net, (other, inverted) in copies.items():
+            columns[net] = columns[other] ^ (MASK if inverted else 0)
 
         tables = set()
         for state in counter_states():
