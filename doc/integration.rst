@@ -38,7 +38,7 @@ Ports and clocks
    * - ``req_*``
      - ``clk``
      - west
-     - request port, valid/ready; ``req_ready`` comes from a register
+     - request port, valid/ready; ``req_ready`` comes from registers
    * - ``rsp_*``
      - ``clk``
      - east

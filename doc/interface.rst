@@ -46,7 +46,7 @@ pair, which changes on the falling edge of ``tap_tck``. The edge column gives th
      - 1
      - ``clk``
      - west
-     - the block accepts at this edge; driven from a register, never from ``req_valid``
+     - the block accepts at this edge; driven from registers, never from ``req_valid``
    * - ``req_key``
      - in
      - 104
@@ -241,7 +241,7 @@ Requests and responses
 
 A request is accepted at a rising edge of ``clk`` where ``req_valid`` and ``req_ready`` are both high. Key, tag and
 opcode are sampled at that edge only. Between requests they may carry any value, X included, with no effect at the
-ports. ``req_ready`` comes from a register and does not depend on ``req_valid`` in the same cycle. An accepted
+ports. ``req_ready`` comes from registers and does not depend on ``req_valid`` in the same cycle. An accepted
 request is never held and never dropped, except by a core reset.
 
 Every response is one cycle of ``rsp_valid``. While ``rsp_valid`` is low, the other response outputs are 0. There is
@@ -378,7 +378,7 @@ not. Where the order of two responses is free, the table says so.
    * - indirect access in mid-traffic
      - Acceptance stops; requests in flight finish and their placements are written. Then the one row is read or
        written and acceptance resumes. Requests accepted before the command's setup cycle see the table before it.
-       Those accepted after its transfer ends see it after, provided the ``clk`` period is below 1.5 ``apb_pclk``
+       Those accepted after its transfer ends see it after, provided the ``clk`` period is at most 1.5 ``apb_pclk``
        periods (as at the stated clocks). With a slower ``clk`` this holds from the third ``clk`` edge after the
        transfer ends. For requests accepted in between, the order is free.
    * - ``CTRL.clear`` in mid-traffic
@@ -657,7 +657,7 @@ The Specification, section Resets, derives these lengths.
      - ``apb_presetn`` alone
      - TAP reset alone
    * - request
-     - ``req_ready`` low after the third ``clk`` edge after ``rst_n`` falls, until the clear after the reset has
+     - ``req_ready`` low after the second ``clk`` edge after ``rst_n`` falls, until the clear after the reset has
        ended and ``CTRL.enable`` is set again
      - no effect
      - no effect

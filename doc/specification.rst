@@ -337,8 +337,10 @@ Resets
 
 Every flop is a resetless scan flop, so every reset is synchronous to its own domain.
 
-- ``rst_n`` passes a two-flop synchronizer into ``clk``, and the synchronized reset clears all core state. The core
-  alone needs three ``clk`` edges (two in the synchronizer and one for the clear). The longer need is the APB
+- ``rst_n`` passes a two-flop synchronizer into ``clk``, and the synchronized reset clears all core state. It also
+  holds ``req_ready`` low from the edge where it rises, one edge before the ready register clears, so no request is
+  accepted after the second ``clk`` edge after ``rst_n`` falls, and it clears the response fields with
+  ``rsp_valid``. The core alone needs three ``clk`` edges (two in the synchronizer and one for the clear). The longer need is the APB
   handshake. The APB side must see the core reset through its own synchronizer, up to three ``apb_pclk`` edges; drop
   its request at the next; and the core's request synchronizer must hold that low before the core leaves reset,
   which with the phase between the clocks takes up to two more. That is 6 ``apb_pclk`` cycles, 24 ns. The minimum is
@@ -346,7 +348,8 @@ Every flop is a resetless scan flop, so every reset is synchronous to its own do
   28.4 ns >= 24 ns. We take 32 ``clk`` cycles, a round figure above the core's own need, and the testbench applies
   that length.
 - ``apb_presetn`` passes a two-flop synchronizer into ``apb_pclk`` and clears only the APB side's transfer state, not
-  its busy flag or request. Its minimum is 4 ``apb_pclk`` cycles: two in the synchronizer, one to clear, and one for the
+  its busy flag or request. The synchronized reset holds ``apb_pready`` and ``apb_pslverr`` low from the edge where
+  it rises, so no transfer ends after the second ``apb_pclk`` edge after ``apb_presetn`` falls. Its minimum is 4 ``apb_pclk`` cycles: two in the synchronizer, one to clear, and one for the
   phase of the asynchronous assertion. Configuration and traffic are untouched.
 - The TAP has no reset pin. A register holds the four previous samples of TMS, and Test-Logic-Reset is forced when
   they and the pin are all high, which gives the TAP reset of the Interface from any state. The state register alone
