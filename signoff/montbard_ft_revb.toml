@@ -70,11 +70,12 @@ fails = "equiv"
 needs = ["$build/results/asap7/montbard_ft/base/6_final.odb", "$build/results/asap7/montbard_ft/base/6_final.sdc", "$build/results/asap7/montbard_ft/base/6_final.def", "$build/reports/asap7/montbard_ft/base/scan_chains.txt"]
 
 # HAND-OFF VIEWS
-# The revision changes no view that a chip integrates: the LEF and timing models equal release's committed ones.
+# The LEF equals revision A's. The timing models are the revision's own, since its two moved wires change a few
+# arcs of revision A's by up to 0.01 ps and one pin capacitance by 0.00002 fF.
 [[rebuilt]]
 committed = "views/montbard_ft.lef"
 built = "$revision/views/montbard_ft.lef"
 
 [[rebuilt]]
-committed = "views/montbard_ft_*.lib"
+committed = "views/revb/montbard_ft_*.lib"
 built = "$revision/views/montbard_ft_*.lib"
