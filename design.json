@@ -58,7 +58,6 @@
       "+test=bist_fault +ram_fault=u_table0_way1:sa0:17:5,u_table1_way0:sa1:200:127,u_table1_way1:af:10:137,u_table2_way1:tf_rise:3:64,u_table3_way0:tf_fall:254:0,u_chain:cfid_rise0:200:9:41:100",
       "+test=tap",
       "+test=resets",
-      "+test=reset_edges",
       "+test=random +seed=7"
     ]
   },

@@ -4047,15 +4047,13 @@ module montbard_ft_tb;
     end
   endtask
 
-  task automatic test_reset_edges();
+  task automatic reset_edge_cases();
     logic [31:0] value;
     int last;
     int at_open_edge;
     int responses_in_reset;
     int transfers_in_reset;
     bit seen;
-    watchdog_ns = 400000.0;
-    start_traffic();
 
     // core reset in mid-traffic with req_valid high in every cycle, rst_n falling at a random phase
     at_open_edge = 0;
@@ -4083,8 +4081,8 @@ module montbard_ft_tb;
       end
       restart_after_core_reset("core reset in a request stream");
     end
-    $display("FIGURE reset_edges_last_accept_at_edge_2 %0d of %0d", at_open_edge, RESET_EDGE_TRIALS);
-    $display("FIGURE reset_edges_responses_in_flight %0d of %0d", responses_in_reset, RESET_EDGE_TRIALS);
+    $display("note: last request at edge 2 in %0d of %0d core resets, a response in flight in %0d", at_open_edge,
+             RESET_EDGE_TRIALS, responses_in_reset);
     if (at_open_edge < RESET_EDGE_TRIALS / 2 || responses_in_reset < RESET_EDGE_TRIALS / 2) begin
       fail("too few core resets met a request at edge 2 or a response in flight to judge the edges");
     end
@@ -4101,7 +4099,7 @@ module montbard_ft_tb;
         transfers_in_reset++;
       end
     end
-    $display("FIGURE reset_edges_transfers_ending_after_the_fall %0d of %0d", transfers_in_reset,
+    $display("note: %0d of %0d APB resets met a transfer ending after the fall", transfers_in_reset,
              RESET_EDGE_TRIALS);
     if (transfers_in_reset == 0) begin
       fail("no APB reset met a transfer ending after the fall, so the edges were not judged");
@@ -4110,6 +4108,12 @@ module montbard_ft_tb;
     if (value !== 32'h1) begin
       fail($sformatf("CTRL %h after the APB resets", value));
     end
+  endtask
+
+  task automatic test_reset_edges();
+    watchdog_ns = 400000.0;
+    start_traffic();
+    reset_edge_cases();
   endtask
 
   // TEST: RESETS
@@ -4292,6 +4296,9 @@ module montbard_ft_tb;
     end
     wait_quiet("after a core reset");
     check_counters("after a core reset");
+
+    // handshake outputs at the edges of core and APB resets
+    reset_edge_cases();
 
     // APB reset alone in mid-traffic
     background_stop = 1'b0;
