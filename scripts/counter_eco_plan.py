@@ -309,7 +309,10 @@ def main():
         if netlist.evaluate(net, leaf_values, memo) != expected:
             raise SystemExit("zeroing tree net %s is not %scounter_clear or reset" % (net, "not " if polarity else ""))
 
-    # PINS ON THE TREE, BY COUNTER
+    # PINS ON THE TREES, BY COUNTER
+    # A counter's logic may also take counter_clear or the core reset apart from the shared tree. Each such pin
+    # that reaches one counter's flops alone moves too: the counter's next value is 0 whenever either is 1, so
+    # giving all those pins the zeroing condition with the strobe keeps every other case.
     owner_of = {}
     for index, bits in flops.items():
         for name in bits.values():
@@ -324,6 +327,20 @@ def main():
             if len(owners) != 1 or "other" in owners:
                 raise SystemExit("zeroing pin %s/%s reaches %s" % (load, pin, sorted(map(str, owners))))
             pins[owners.pop()].append({"cell": netlist.plain(load), "pin": pin, "net": net, "polarity": polarity})
+    root_gates = {netlist.driver[name][0] for name in roots}
+    for source in (clear_nets, reset_nets):
+        for net, polarity in source.items():
+            for load, pin in netlist.loads.get(net, []):
+                if netlist.is_buffer(load) or netlist.is_sequential(load) or load in root_gates:
+                    continue
+                owners = {owner_of.get(flop, "other") for flop in netlist.forward_flops(load, forward)}
+                counters_reached = owners - {"other"}
+                if not counters_reached:
+                    continue
+                if len(owners) != 1:
+                    raise SystemExit("pin %s/%s of counter_clear or reset reaches %s" % (load, pin, sorted(map(str, owners))))
+                # These trees start at the flops' QN, so a net of polarity 0 is the complement of its flop.
+                pins[owners.pop()].append({"cell": netlist.plain(load), "pin": pin, "net": net, "polarity": polarity ^ 1})
 
     # INCREMENTS
     # With the counter neither zeroed nor saturated, bit 0's next value is its present value XOR the increment.
