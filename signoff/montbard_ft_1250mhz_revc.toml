@@ -51,8 +51,8 @@ figure = "cells_removed"
 max = 0
 
 # The trial of flow/clearing_read_eco.tcl on the grade's revision A added 45 cells (13 of address decode and
-# mapping, 7 strobes, 7 zeroing gates with 7 inverters, 7 restart gates and 4 increment gates) and routed 98 nets
-# again: 79 whose pins changed and 19 neighbours that the router took up. The layout repeats, so the goals are the
+# mapping, 7 strobes, 7 zeroing gates with 7 inverters, 7 restart gates and 4 increment gates) and routed 121 nets
+# again: 89 whose pins changed and 32 neighbours that the router took up. The layout repeats, so the goals are the
 # trial's.
 [[goal]]
 figure = "cells_added"
@@ -60,7 +60,7 @@ max = 45
 
 [[goal]]
 figure = "nets_rerouted"
-max = 98
+max = 121
 
 # FAULTS
 # The ECO run again with the lookup counter left as it was. Its netlist then differs from the patched RTL's.

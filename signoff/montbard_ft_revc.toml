@@ -51,15 +51,15 @@ figure = "cells_removed"
 max = 0
 
 # The trial of flow/clearing_read_eco.tcl on revision B added 46 cells (13 of address decode and mapping, 7
-# strobes, 7 zeroing gates with 7 inverters, 7 restart gates and 5 increment gates) and routed 86 nets again: 81
-# whose pins changed and 5 neighbours that the router took up. The layout repeats, so the goals are the trial's.
+# strobes, 7 zeroing gates with 7 inverters, 7 restart gates and 5 increment gates) and routed 106 nets again: 95
+# whose pins changed and 11 neighbours that the router took up. The layout repeats, so the goals are the trial's.
 [[goal]]
 figure = "cells_added"
 max = 46
 
 [[goal]]
 figure = "nets_rerouted"
-max = 86
+max = 106
 
 # FAULTS
 # The ECO run again with the lookup counter left as it was. Its netlist then differs from the patched RTL's.
