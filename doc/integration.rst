@@ -153,9 +153,10 @@ Hand-off views
 tools, and collects them in ``build/flow/views`` (1.125 GHz, revision A), ``build/revb/views``,
 ``build/revc/views``, ``build/g1250/views`` (1.25 GHz, revision A) and ``build/g1250_revc/views``. The release's
 contents are listed in the Release notes. The LEF abstract is one for all five and is committed in ``views/``, with
-the Liberty models of the 1.125 GHz grade's revisions A and B; revision C's models are committed in ``views/revc``,
-and the 1.25 GHz grade's in ``views/1250mhz`` and ``views/1250mhz_revc``. ``make release-views`` (with
-``GRADE=1250`` for the second grade, and ``make revision-release-views REVISION=c`` for revision C) refreshes them
+the Liberty models of the 1.125 GHz grade's revision A; revision B's and C's models are committed in ``views/revb``
+and ``views/revc``, and the 1.25 GHz grade's in ``views/1250mhz`` and ``views/1250mhz_revc``. ``make release-views``
+(with ``GRADE=1250`` for the second grade, and ``make revision-release-views REVISION=b`` or ``c`` for a revision)
+refreshes them
 from a build. Sign-off holds the committed copies to the rebuilt ones. The other views are large and are not
 committed.
 
@@ -214,12 +215,12 @@ Power
 -----
 
 The block's power at the typical corner, from the final netlist and its extracted parasitics, is given below by
-group (runs record Power baseline). The workload is sign-off's peak case and its totals are sign-off's
-``power_mw``. Idle is the block enabled with no request and the APB bus idle, and the lookup stream is one lookup
-in every cycle. Revision C adds 4 uW (1.125 GHz) and 3 uW (1.25 GHz) to revision A's workload figure. The macros'
-figures rest on their typical-only model and are estimates. Their Liberty charges the clock in every cycle, which
-sets most of the idle figure, and idle they also carry 3.1 mW (1.125 GHz) of the random read data that the
-simulation model gives while a macro is not enabled.
+group (runs record Power baseline, run again on the present layouts). The workload is sign-off's peak case and its
+totals are sign-off's ``power_mw``. Idle is the block enabled with no request and the APB bus idle, and the lookup
+stream is one lookup in every cycle. Revision C adds 3 uW (1.125 GHz) and 4 uW (1.25 GHz) to revision A's workload
+figure. The macros' figures rest on their typical-only model and are estimates. Their Liberty charges the clock in
+every cycle, which sets most of the idle figure, and idle they also carried 3.1 mW (1.125 GHz, release 1.5's
+layout) of the random read data that the simulation model gives while a macro is not enabled.
 
 .. list-table:: Power by group (mW), revision A
    :header-rows: 1
@@ -232,42 +233,42 @@ simulation model gives while a macro is not enabled.
      - 1.25 GHz idle
      - 1.25 GHz lookups
    * - clock network (tree, gates, register clock pins)
-     - 12.85
-     - 8.84
-     - 14.22
-     - 14.60
-     - 9.92
-     - 16.28
+     - 12.95
+     - 8.80
+     - 14.39
+     - 14.40
+     - 9.79
+     - 16.06
    * - registers, other than clock pins
-     - 3.55
+     - 3.58
      - 0.33
-     - 4.90
+     - 4.95
      - 3.95
      - 0.36
-     - 5.55
+     - 5.53
    * - combinational
-     - 7.25
-     - 0.39
-     - 10.70
-     - 8.08
-     - 0.44
-     - 12.10
+     - 7.33
+     - 0.38
+     - 10.87
+     - 8.19
+     - 0.40
+     - 12.26
    * - macros (estimate)
-     - 29.59
-     - 31.53
-     - 29.46
-     - 32.74
-     - 34.81
-     - 32.59
+     - 29.60
+     - 31.54
+     - 29.48
+     - 32.83
+     - 35.00
+     - 32.64
    * - total
-     - 53.23
-     - 41.08
-     - 59.29
-     - 59.38
-     - 45.53
-     - 66.52
+     - 53.46
+     - 41.04
+     - 59.69
+     - 59.37
+     - 45.55
+     - 66.48
 
-Standard-cell leakage is 0.11 mW (1.125 GHz) and 0.13 mW (1.25 GHz). The macros leak 1.16 mW in both grades.
+Standard-cell leakage is 0.09 mW (1.125 GHz) and 0.11 mW (1.25 GHz). The macros leak 1.16 mW in both grades.
 
 Power grid and bumps
 --------------------

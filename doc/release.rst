@@ -4,9 +4,11 @@ Release notes
 Release 1.5.1 is commit 2cd7c99. It holds five designs: revision A of each grade, built from the RTL, revision B
 of the 1.125 GHz grade, and revision C of each grade, which adds clearing reads of the counters by a functional ECO.
 Release 1.6 adds revision D of the 1.125 GHz grade, built again from its RTL for lower power with revision C's
-function, and is not yet made: its release run on commit 1dd94e1 passed the five designs of release 1.5.1 with the
-same final DEFs and failed revision D on two defects of the project's own files, which later commits fix (Release
-run of 1.6 below). All six are built by ``make`` from one checkout and signed off by ``make signoff``.
+function, and the mend of the ports' reset edges in all six designs, and is not yet made. Its first release run, on
+commit 1dd94e1 before the mend, failed revision D on two defects of the project's own files, which later commits fix
+(Release run of 1.6 below). All six are built by ``make`` from one checkout and signed off by ``make signoff``. The
+table gives release 1.5.1's final DEFs and revision D's of 1dd94e1; the layouts of the mend have new ones (runs
+record Reset edges of the ports).
 
 .. list-table:: Designs
    :header-rows: 1
@@ -127,8 +129,9 @@ Each design's views are written by ``make`` into its build folder: ``build/flow/
 ``build/revb/views`` (B), ``build/revc/views`` (C), ``build/revd/views`` (D), ``build/g1250/views`` (1.25 GHz, A)
 and ``build/g1250_revc/views`` (1.25 GHz, C). The LEF abstract is one for all six, unchanged since release 1.0, and
 is committed in ``views/``. The Liberty models are committed as each sign-off holds them to the rebuilt ones:
-``views/`` for the 1.125 GHz grade's revisions A and B, ``views/revc/`` for its revision C, ``views/revd/`` for its
-revision D, ``views/1250mhz/`` for the 1.25 GHz grade's revision A and ``views/1250mhz_revc/`` for its revision C.
+``views/`` for the 1.125 GHz grade's revision A, ``views/revb/`` for its revision B, ``views/revc/`` for its
+revision C, ``views/revd/`` for its revision D, ``views/1250mhz/`` for the 1.25 GHz grade's revision A and
+``views/1250mhz_revc/`` for its revision C.
 
 .. list-table::
    :header-rows: 1
@@ -164,12 +167,21 @@ revision D, ``views/1250mhz/`` for the 1.25 GHz grade's revision A and ``views/1
 Changes after release 1.5.1 (release 1.6, not yet made)
 -------------------------------------------------------
 
-Revision A, B and C's RTL, scripts, netlists and final DEFs are unchanged.
-
+- Reset edges of the ports (all six designs; runs record Reset edges of the ports): ``req_ready`` is low from the
+  edge where the synchronized core reset rises, one edge earlier than before, ``apb_pready`` and ``apb_pslverr``
+  are low from the edge where the synchronized APB reset rises, and the response fields clear under the core
+  reset. Every design is laid out again from that RTL, so every netlist, final DEF and timing model is new.
+  Revisions B and C are made by their ECO scripts on the new layouts, and the counter ECO's plan now also moves a
+  counter's own pins on ``counter_clear`` and the core reset. Revision B's timing models are its own
+  (``views/revb/``).
+- The Interface states the state after the scan modes, the fields of a ``CTRL`` write that meets a running clear,
+  the row bits outside the format, ``CTRL.clear`` during any clear, the order of unlinking an aged chain entry,
+  repeated tags, and the order of requests against a command's transfer.
 - Revision D of the 1.125 GHz grade (Specification, section Revision D; runs record Revision D): the macros' clocks
   gated by their chip enables, 47 new gates on register groups that hold, each keeping revision C's load condition
   on D, a clock tree for power and IDCODE version 4, with the outline, pins, pin order and LEF of release 1.0. Its
-  workload power is 41.0 mW against revision C's 53.2 mW, and 5.1 mW idle against 41.1 mW.
+  workload power is 41.2 mW against revision C's 53.5 mW, and 5.2 mW idle against 41.0 mW, on the layouts of the
+  mend.
 - ``make revd-rtl-equivalence`` proves revision D's RTL equal to revision C's with the clock-gate force and
   ``scan_en`` free, and ``make revd-mutant-proofs`` proves its survivor on a new line.
 - The macro model reads its pins as they stood before the clock edge (``make macro-race-check``).
@@ -181,9 +193,8 @@ Revision A, B and C's RTL, scripts, netlists and final DEFs are unchanged.
   proves mutant 27 of the default draw on the released RTL and further survivors in full or in part (runs record
   Mutant survivors, second part).
 
-Commits after 1dd94e1 fix the two defects of the release run (revision D's chain length fault and the view checks'
-library copy) and change documents, CI and the power baseline's scripts. They change no RTL, constraint or layout
-script.
+Commits after 1dd94e1 fix the two defects of that release run (revision D's chain length fault and the view checks'
+library copy), and then mend the reset edges of the ports, which changes the RTL and the layout of all six designs.
 
 Release 1.5.1: changes from release 1.5
 ---------------------------------------
@@ -337,8 +348,8 @@ Repository
      - the patch of each revision to the RTL, testbench and documents
    * - ``views/``
      - the released LEF and Liberty views, written by ``make views`` and copied by ``make release-views`` (``make
-       revision-release-views`` for a revision); the other designs' Liberty views in ``views/revc/``,
-       ``views/1250mhz/`` and ``views/1250mhz_revc/``
+       revision-release-views`` for a revision); the other designs' Liberty views in ``views/revb/``,
+       ``views/revc/``, ``views/revd/``, ``views/1250mhz/`` and ``views/1250mhz_revc/``
    * - ``doc/``
      - specification, interface, design review, models, test access, integration notes, release contents
    * - ``runs/``

@@ -295,3 +295,13 @@ stage. The record of each run is the ``.rst`` file of its name.
      - 2 gcell edges, one track each, after six rounds
      - 0
      - 9,727.9
+   * - r31_reset_edges
+     - 20c96aa
+     - all six designs laid out again with the reset edges of the ports mended, and signed off; the counter ECO's
+       plan moves each counter's own clear and reset pins
+     - +62.6 (A), +54.9 (C), +22.9 / +4.3 (1.25 GHz), +20.9 (D)
+     - 0
+     - +14.5 to +15.0
+     - none at the end of global routing in any design
+     - 0
+     - 9,613.7 (A)
