@@ -73,12 +73,15 @@ sign-off plants such an input again as a ``[[fault]]`` in every release run.
      - every worst path of every mode and corner falls in a class
      - ``tests/cases/excerpt_unclassed.tcl``
    * - ``scripts/counter_eco_plan.py``, ``flow/clearing_read_eco.tcl`` (``make revision REVISION=c``)
-     - the plan stops unless one gate from counter_clear and the core reset roots the zeroing tree, every pin on
-       the tree reaches one counter alone, and bit 0's toggle below saturation is one net or one small gate over the
-       nets that cut its fan-in; the ECO stops on a moved start cell, routing or antenna violations, a setup miss or
+     - the plan stops unless gates from counter_clear and the core reset, each giving their OR or its complement,
+       root the zeroing tree, every pin on that tree, and every pin of either flop's own tree that reaches a counter,
+       reaches one counter alone, and bit 0's toggle below saturation is one net or one small gate over the nets
+       that cut its fan-in; the ECO stops on a moved start cell, routing or antenna violations, a setup miss or
        a hold miss left after repair
      - the first plan, which took counter 5's increment from random simulation, missed a rare term; both
-       equivalence proofs found the one differing register (``u_regfile.g_counter[5]...value[0]``)
+       equivalence proofs found the one differing register (``u_regfile.g_counter[5]...value[0]``). On the layouts
+       of the mended reset edges, a plan that left the counters' own clear and reset pins alone was found
+       NOT-EQUIVALENT in both grades
    * - ``make revision-equivalence`` (``tools/tools.mk``, ``scripts/equivalence_netlist.py``)
      - the patched synthesis equal to the patched RTL, and the revision's final netlist equal to that synthesis
        register by register

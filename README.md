@@ -16,9 +16,9 @@ seven counters at 0x0C0 to 0x0D8, made as a functional ECO on the closed layout 
 revision A's in the 1.25 GHz grade), with IDCODE version 3. Revision D of the 1.125 GHz grade is built again from its
 RTL for lower power: revision C's function, the macros' clocks gated by their chip enables, 47 new gates on
 register groups that hold their value, a clock tree built for power and IDCODE version 4 (`eco/revision_d.patch`,
-`make revd-all`). Since release 1.5.1, which holds the first five, the request, response and APB ports hold their
-handshake outputs low from the edge where a reset takes hold, and all six designs are laid out again with that RTL
-(`runs/r31_reset_edges.rst`). All six keep the outline, pins and LEF of release 1.0 (Integration notes, sections
+`make revd-all`). Since release 1.5.1, which holds the first five, the request and APB ports hold their handshake
+outputs low from the edge where a reset takes hold and the response fields clear with `rsp_valid`, and all six
+designs are laid out again with that RTL (`runs/r31_reset_edges.rst`). All six keep the outline, pins and LEF of release 1.0 (Integration notes, sections
 Grades, Revisions and Counters and revision C; Specification, section Revision D; Release notes).
 
 ![cells of the routed layout of revision D: macros, channel logic (yellow), window (green), drawn by make revd-route-picture](doc/layout_route_revd.png)
