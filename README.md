@@ -95,7 +95,7 @@ Closed:
   unit bench of revisions C and D, the macro clock race check, revision D's RTL and mutant proofs, the flow through
   placement with its checks and the early sign-off of revisions A and D, the equivalence proof, the idle-pin check,
   the 1.25 GHz grade's lock, design and placement checks, and beside them the mutant proofs. A clean clone of
-  20c96aa with an empty HOME passed 25 of 25 steps in 30 minutes, run beside the sign-offs and the power runs.
+  0d64565 with an empty HOME passed 25 of 25 steps in 29 minutes, run beside revision B's final checks.
 - **Earlier work** (Release notes): revision C of both grades with sign-off's `equiv` deciding both, the second and
   third mutant draws, the power baseline, the first release run of 1.6 and releases up to 1.5.1.
 
